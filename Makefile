@@ -1,0 +1,37 @@
+# Barbtail-DPA: RTL checks, flow stages, sign-off and hand-off views
+SHELL := /bin/bash
+CONFIG := signoff/barbtail_dpa.toml
+CORES ?= 8
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci bench mutants coverage unit model cases signoff
+
+# Sign-off command, a folder for each group of checks
+bench:
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(CORES)
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(CORES)
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(CORES)
+
+# Unit testbenches of the RTL owners
+unit:
+	@for runner in tests/unit/run_*.sh; do \
+	    name=$$(basename $$runner .sh); \
+	    bash $$runner build/unit/$${name#run_} > build/unit_$${name#run_}.log 2>&1 \
+	        && echo "unit $${name#run_}: pass" || { echo "unit $${name#run_}: FAIL (build/unit_$${name#run_}.log)"; exit 1; }; \
+	done
+
+# Reference model and the generated testbench vectors
+cases:
+	python3 model/make_cases.py
+
+model:
+	python3 model/make_cases.py --check
+
+ci:
+	bash scripts/ci.sh
+
+-include flow/flow.mk

@@ -1,0 +1,23 @@
+// Reset synchroniser: asserted asynchronously, released on the second rising edge
+module reset_sync (
+    input  logic clk,
+    input  logic arst_n,
+    output logic rst_n
+);
+
+    logic stage1_q;
+    logic stage2_q;
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            stage1_q <= 1'b0;
+            stage2_q <= 1'b0;
+        end else begin
+            stage1_q <= 1'b1;
+            stage2_q <= stage1_q;
+        end
+    end
+
+    assign rst_n = stage2_q;
+
+endmodule
