@@ -1,0 +1,205 @@
+==========================
+Barbtail-DPA design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives a fault with the case that shows it, its
+severity, what the plan now says (or why it stays), and the testbench run or
+``make signoff`` script that covers it. Rows 1 to 11 are the review of the
+plan. Rows 12 to 17 were raised by the decisions that fixed the lane
+handshake and the symbol handling afterwards. Testbench runs are named by
+their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 13 30 7 30 17
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Reference held for the whole symbol
+     - Sections spread over 6 to 8.9 us, skew 6 to 8 us. The reference's half
+       of symbol n stayed occupied until the 16th slot ended, 4.22 us after
+       the last stream completed, so its sections of n+2 found the half
+       occupied and were dropped. Only 2T - b - 4.22 us of skew was absorbed.
+     - serious
+     - The normalised reference is copied into ``ref_store``
+       (``fakeregfile_128x64``) in slot 1, and every half is released when
+       the slot that read it ends. The macro count is 24.
+     - ``+test=skew``: spread sections at the largest lead (no overrun) and
+       just beyond it (overrun counted)
+   * - 2
+     - Lane pointer not cleared while its clock is stopped
+     - Lane 3 has no clock while ``core_rst_n`` pulses. Its write pointer
+       keeps its old value, the core reads unwritten entries, and when the
+       clock returns the pointer jumps to 0 under a live reader.
+     - serious
+     - The core side reads a lane only after a handshake that the lane
+       completes by clocking its own reset out (row 12).
+     - ``+test=lane_stop``, ``+test=reset_core``, four-state reset
+       simulation in ``make signoff``
+   * - 3
+     - Stale tags occupy halves
+     - A stream's count restarts (41, 0, 1). Tags 0 and 1 take both halves,
+       the scheduler waits for 42, and every later section is dropped until
+       reset.
+     - serious
+     - Sections are accepted only inside a two-symbol window around the
+       expected tag, and others are counted as late. A time-out releases the
+       halves that can no longer be analysed.
+     - ``+test=restart``, ``+test=silence`` (a late section after a
+       time-out)
+   * - 4
+     - Entry split between two sections
+     - Stride 4 from subcarrier 0, section split at PRB 33. Entry 49 holds
+       comb positions 98 and 99 from two sections. The macro has no write
+       mask, so the second write destroys the first half of the pair.
+     - serious
+     - A one-subcarrier merge register per stream holds the lone half until
+       its partner arrives.
+     - ``+test=split``
+   * - 5
+     - Counts committed before the FCS
+     - One corrupted bit in a section. The half reaches 256 subcarriers before
+       the FCS fails, and a corrupted result is reported as good.
+     - serious
+     - Count, completion and tag are committed only at the end of a good
+       frame. A bad frame makes its half ERRORED and its record carries the
+       error.
+     - ``+test=bad_fcs``
+   * - 6
+     - Stage-1 difference overflows the delay-128 word
+     - Cross-spectrum rounded to 16 bits and an odd-bin delay. x[n] -
+       x[n+128] reaches 40,000, which does not fit the 16-bit halves of the
+       64-bit word.
+     - minor
+     - The cross-spectrum is rounded to 15-bit I and Q.
+     - ``+test=workload``, whose expected records come from the reference
+       model and include a full-scale odd-bin delay
+   * - 7
+     - Last frame stays inside the transform
+     - The transform advanced only on valid input, so after a symbol's last
+       slot its result waited for the next symbol, or for ever after a
+       time-out.
+     - minor
+     - The transform advances every cycle, with zero input between frames.
+     - ``+test=silence`` (last symbol followed by silence)
+   * - 8
+     - Stride-1 width rule one bit too strict
+     - At 13 bits a contiguous comb needs 0.94 subcarriers per core cycle at
+       the fastest lane, within the write slot of 1.0, but was rejected.
+     - minor
+     - Stride 1 is accepted from 13 bits.
+     - ``+test=commands``: width 12 rejected with status bit 2, width 13
+       accepted
+   * - 9
+     - Insertion, skew and SLVT caps not in the sign-off limits
+     - A tree with 400 ps of insertion could pass the sign-off command.
+     - serious
+     - Not changed in the limits, because the command's figures cover only
+       some registers. Own scripts measure insertion and skew for every
+       clock and the SLVT share, and fail above the caps.
+     - ``make signoff`` scripts, each seen to fail once on a bad input
+   * - 10
+     - Size ceiling read as three times the estimate
+     - ``cells = 104000`` with the 1.5 ratio lets synthesis hold 156,000
+       cells.
+     - minor
+     - Not changed. The key is a ceiling at twice the estimate because
+       synthesis settings alone move the count by half. The synthesised
+       count is recorded at each synthesis and set by ``NUM_STREAMS``.
+     - size check of the sign-off run, runs table
+   * - 11
+     - Latency goal at the nominal lane period
+     - With a lane 100 ppm slow the bound is 11.1205 ns, not 11.12 ns.
+     - minor
+     - Not changed. The workload run measures the latency with the lane
+       clocks at their nominal 2.56 ns, and the path has about one core
+       cycle of margin.
+     - ``+test=workload`` (``lane_latency_ns``)
+   * - 12
+     - A plain ready flag cannot show a lane's reset
+     - Lane 3's clock is stopped through a core reset. A ready flag built
+       from a flop with synchronous reset cannot clear without a clock, so it
+       still reads 1 when the core leaves reset. The core trusts the old write
+       pointer, reads stale words and, when the clock returns, the lane resets
+       and the pointer jumps to 0 under a live reader. Without a lane-side
+       wait, a short lane reset also lets the lane write from pointer 0 while
+       the core still holds its old read pointer.
+     - serious
+     - ``lane_ready`` is the lane's reset synchroniser output, which falls
+       asynchronously and rises two lane edges after both resets end. The
+       core arms on it and clears its read pointer while it is low, and the
+       lane accepts words only after it has seen the core disarmed and then
+       armed again.
+     - ``+test=lane_stop``, ``+test=reset_lane``, ``+test=reset_core``,
+       four-state reset simulation
+   * - 13
+     - Reference stream's own slot read from its buffer
+     - The reference completes late and runs in slot 9. Its half is released
+       when slot 1 ends, and sections of E+2 write into it during the next
+       2 us. Its own slot then reads a mix of E and E+2 and reports a false
+       delay for the reference.
+     - serious
+     - The reference stream's own slot, when it is not slot 1, reads both
+       inputs from ``ref_store``.
+     - ``+test=skew`` with the reference out of slot 1 and sections of E+2
+       arriving during the analysis, records checked against the model
+   * - 14
+     - Resynchronisation after a restarted count
+     - E = 42 and a stream restarts at 0. With no resynchronisation every
+       section stays late until the count comes round to E, 42 symbols here
+       and up to 255 (2.3 ms). Moving E to the newest late tag L picks a
+       symbol whose first sections were already dropped, which never
+       completes. With symbol 10 lost on every stream and b = T, E then goes
+       12, 14, 16 and no slot runs again. Moving E to E+1 when some stream
+       holds E+1 starts 11 only at the expiry, after the first sections of
+       12 were dropped as late, and from then on every second symbol is
+       lost.
+     - serious
+     - At a time-out with no slot, E becomes L+1 (E+1 if nothing was late),
+       and every half outside the new window {E, E+1} is released.
+     - ``+test=restart``: a restarted count, and one symbol lost on every
+       stream
+   * - 15
+     - Acceptance window defeats the early release
+     - b = 8.6 us and the stream in slot 1 leads by 8.0 us. Its first
+       section of E+2 arrives 9.24 us after it completed E, while the last
+       slot ends 12.22 us after. With a window of {E, E+1} during the
+       analysis, 3 us of its E+2 sections are dropped as late, so row 1's
+       release gains nothing.
+     - serious
+     - The expected tag moves to E+1 as soon as E starts, so the window
+       while E is analysed is {E+1, E+2}, and E is late. E+2 is written once
+       the slot that read E has released the half, and before that it counts
+       as an overrun.
+     - ``+test=skew``
+   * - 16
+     - Skew of 2T - b - 0.26 us holds for slot 1 only
+     - b = 8.6 us and three lanes lead the fourth by 6.5 us. The 12 leading
+       streams take slots 1 to 12, and the one in slot 12 frees its half
+       6.5 + 3.17 = 9.67 us after it completed, but its sections of E+2 start
+       at 9.24 us and are counted as overruns.
+     - serious
+     - None in the design. The stream in slot i absorbs 2T - b - i x 0.264
+       us, and the plan states that. One symbol of lead is absorbed in every
+       slot for b up to 4.96 us, and in slot 1 for b up to 8.6 us. A third
+       half per stream would need a second macro per stream (16 more, about
+       11,200 um2). Open against the requirement's one symbol for widely
+       spread sections.
+     - ``+test=skew``: one leading stream at the slot-1 limit, 15 leading
+       streams at the slot-15 limit
+   * - 17
+     - Errored reference on a normal start
+     - A reference frame of symbol E has a bad FCS, and every stream holds E
+       (the reference as ERRORED). Slot 1 normalises the corrupted reference
+       and 15 records are reported as good.
+     - serious
+     - If the reference half is ERRORED when E starts, no slot runs, every
+       enabled stream counts as missed, the halves of E are released and E
+       becomes E+1.
+     - ``+test=bad_fcs`` with the bad frame on the reference

@@ -1,0 +1,1229 @@
+=================
+Barbtail-DPA plan
+=================
+
+Barbtail-DPA measures the delay and phase of up to 16 O-RAN IQ streams against
+a reference stream chosen among them. It takes eCPRI frames from four
+25GBASE-R lanes and keeps a comb of 256 subcarriers for every stream and
+symbol. For each stream-symbol it forms the conjugate cross-spectrum against
+the reference, transforms it back to the delay domain, finds the correlation
+peak to 1/256 of a bin and tracks the peak phase from one symbol to the next.
+Each result leaves as a four-word record on the result stream. The block also
+carries the capture engine's 512-bit trace bus from its north edge to its
+south edge through two pipeline stages.
+
+The design is one flat level, ``barbtail_dpa``, in ASAP7 at 1.0 GHz, with 24
+macros and about 52,000 instances. We keep it flat because it routes in about
+two hours on eight threads, and because the Gray-pointer and trace-bus limits
+are easier to hold without a partition boundary. Everything that is seen at
+the ports (frame format, command packets, registers, result records and the
+port behaviour at each reset) is given in the interface specification.
+
+Data flow
+=========
+
+::
+
+   laneN_rx_* --> lane_rx --> elastic buffer --> lane_drain --> ecpri_parser --+
+   (x4, lane clock)        (64x64, two clocks)    (core clock)    (x4)          |
+                                                                               v
+   stream_buffer x16 <-- stream_router <---------------------------------------+
+        |
+        +--> analysis_sched, read_select --> iq_normalize --> cross_spectrum
+                                               |    ^
+                                               v    |
+                                             ref_store
+        cross_spectrum --> ifft256 --> peak_search --> phase_tracker --> result_tx --> res_*
+   cmd_* --> cmd_decoder --> config_regs                               replies --^
+
+A lane word is registered in its own lane clock domain and written into a
+64-entry elastic buffer. On the core side, ``lane_drain`` reads one word per
+cycle whenever the buffer is not empty, and the lane's parser checks the
+Ethernet, eCPRI and O-RAN headers, unpacks the block floating-point
+subcarriers and keeps those that fall on a stream's comb. The router writes
+them into the stream buffers. Once every enabled stream holds a symbol, the
+scheduler runs the streams through the analysis path one after another.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 14 50 18
+
+   * - Unit
+     - Domain, count
+     - Function
+     - Memory
+   * - ``lane_rx``
+     - lane, 4
+     - Registers the word and its boundary bits, writes the elastic buffer,
+       keeps the Gray write pointer, drops and counts words it cannot take
+     - ``fakeregfile_64x64``, boundary bits in a 64 x 5 flop array
+   * - ``lane_drain``
+     - core, 4
+     - Synchronises the write pointer and the lane's ready signal, reads one
+       word per cycle while the buffer is not empty, never stalls
+     -
+   * - ``ecpri_parser``
+     - core, 4
+     - Header checks, FCS, section headers, mantissa unpacking, comb selection
+     -
+   * - ``stream_router``
+     - core, 1
+     - Maps four eAxC IDs per lane to any stream, four-entry write queue per
+       lane, one-subcarrier merge register per stream, acceptance and commit
+     -
+   * - ``stream_buffer``
+     - core, 16
+     - Two symbol halves of 128 entries, with state, tag, count and largest
+       exponent per half
+     - ``fakeram_256x64``
+   * - ``analysis_sched``
+     - core, 1
+     - Waits for the expected symbol, starts it, issues one stream every 264
+       cycles, handles the time-out
+     -
+   * - ``read_select``
+     - core, 1
+     - Pipelined AND-OR collection of the stream entry and, in the first
+       slot, the reference entry
+     -
+   * - ``iq_normalize``
+     - core, 1
+     - Aligns block exponents and rounds to 12-bit I and Q
+     -
+   * - ``ref_store``
+     - core, 1
+     - Normalised reference symbol, written in the first slot
+     - ``fakeregfile_128x64``
+   * - ``cross_spectrum``
+     - core, 1
+     - X times conj(R), rounded to 15-bit I and Q
+     -
+   * - ``ifft256``
+     - core, 1
+     - Radix-2^2 single-path delay feedback inverse transform
+     - two ``fakeregfile_64x64``, one ``fakeregfile_32x46``
+   * - ``peak_search``
+     - core, 1
+     - Magnitude, arg-max, parabolic interpolation
+     - 128-entry table in flops
+   * - ``phase_tracker``
+     - core, 1
+     - CORDIC phase, unwrapping and filtering per stream
+     - per-stream state in flops
+   * - ``cmd_decoder``, ``config_regs``
+     - core, 1 each
+     - Command packets, registers, counters
+     -
+   * - ``result_tx``
+     - core, 1
+     - Result records and replies onto the result stream
+     - eight-word result queue
+   * - ``trace_pipe``
+     - trace, 1
+     - Two registered stages for 512 data bits and valid
+     -
+
+Rates and throughput
+====================
+
+An ordinary symbol at the 120 kHz numerology lasts T = 8.92 us (8.33 us of
+useful time and 0.59 us of cyclic prefix, 3GPP TS 38.211, section on OFDM
+baseband signal generation). The analysis must keep up with one symbol of
+every enabled stream in that time.
+
+One stream-symbol, a slot, takes 256 input cycles, in which the transform
+receives one cross-spectrum sample per cycle, and 8 cycles in which the read
+selection and the normaliser switch to the next stream. The transform sees
+those 8 cycles as zero input.
+
+.. list-table:: Analysis time per symbol
+   :header-rows: 1
+
+   * - Streams
+     - Core cycles
+     - Time at 1.0 GHz
+     - Share of T
+   * - 1 (one slot)
+     - 264
+     - 0.264 us
+     - 3.0%
+   * - 12
+     - 3,168
+     - 3.168 us
+     - 35.5%
+   * - 16
+     - 4,224
+     - 4.224 us
+     - 47.4%
+
+The specification's goals are at most 264 cycles per stream-symbol and at most
+4,300 cycles per symbol. The testbench's workload run measures both
+(``FIGURE stream_symbol_cycles`` and ``FIGURE symbol_cycles``) with every
+stream enabled and symbols back to back.
+
+A lane delivers 64-bit words at 390.625 MHz, and at most 390.664 MHz with the
+clock 100 ppm fast. That is 0.391 words per core cycle, so a word reaches a
+parser at most every second core cycle.
+
+Stream buffers and their schedule
+=================================
+
+Entry format
+------------
+
+A stream buffer is one single-port ``fakeram_256x64``. Its address is
+{half, entry[6:0]}, where half is bit 0 of the symbol tag. Entry m holds comb
+positions 2m and 2m+1, each as a 32-bit subcarrier word.
+
+.. list-table:: Buffer entry
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - [63:60]
+     - exponent e of comb position 2m+1
+   * - [59:46]
+     - I mantissa of 2m+1, 14 bits, most significant bits aligned
+   * - [45:32]
+     - Q mantissa of 2m+1
+   * - [31:28]
+     - exponent e of comb position 2m
+   * - [27:14]
+     - I mantissa of 2m
+   * - [13:0]
+     - Q mantissa of 2m
+
+The parser keeps the top 14 bits of a w-bit mantissa. Above 14 bits the low
+bits are dropped (truncation), and below 14 bits zeros are appended. A 9-bit
+I of -200 becomes -6400, for example.
+
+Read and write schedule
+-----------------------
+
+A free-running core toggle, ``phase``, is 0 in the first cycle after reset
+and gives every buffer a fixed schedule. Analysis reads use the even cycles
+(``phase`` = 0) and router writes use the odd cycles. In a slot, entry m is
+read on even cycle 2m of the slot, so the read returns two subcarriers every
+two cycles, which is one per cycle for the stream and, in the first slot, one
+per cycle for the reference. Each buffer can take one write, two
+subcarriers, every odd cycle, which is 1.0 subcarrier per core cycle.
+
+Write-rate limit
+----------------
+
+A lane word carries 64 / (2w + 8/12) subcarriers at a mantissa width of w
+bits, because every subcarrier has a w-bit I and Q and every PRB of 12
+subcarriers has one exponent byte. With a contiguous comb (stride 1) every
+subcarrier of a section goes to one buffer, so the buffer must take the
+lane's full rate.
+
+.. list-table:: Subcarriers for one buffer at the fastest lane (0.391 words per core cycle)
+   :header-rows: 1
+
+   * - Width w
+     - Per lane word
+     - Per core cycle, stride 1
+     - Per core cycle, stride 2
+   * - 9
+     - 3.43
+     - 1.34
+     - 0.67
+   * - 12
+     - 2.59
+     - 1.01
+     - 0.51
+   * - 13
+     - 2.40
+     - 0.94
+     - 0.47
+   * - 16
+     - 1.96
+     - 0.77
+     - 0.38
+
+Stride 1 fits the write slot of 1.0 subcarrier per cycle from 13 bits on, and
+stride 2 or more fits at every width. A stream configuration with stride 1
+and a width below 13 bits is rejected when it is written. Under this rule the
+router's four-entry queue per lane only has to absorb the two entries that
+one lane word can produce, and the parser never stalls the elastic buffer.
+
+Split pairs
+-----------
+
+The macro has no write mask, so an entry is written only when both of its
+subcarriers are present. A pair can be split across two sections when a
+section ends at an odd comb position. With stride 4 from subcarrier 0 and a
+section split at PRB 33, for example, the first section ends with subcarrier
+392 (comb position 98) and the next starts with 396 (position 99), both of
+entry 49. The lone half waits in the stream's merge register until its
+partner arrives. If a subcarrier of another entry arrives for that stream
+first, the waiting one is discarded, and that symbol never completes for the
+stream.
+
+Comb example
+------------
+
+With start 24 and stride 2 (``stride_code`` 1), subcarrier n is on the comb
+when n >= 24 and n - 24 is even, at comb position k = (n - 24) / 2, up to
+k = 255 (n = 534). Subcarrier 124 is position 50, the low word of entry 25.
+Subcarrier 123 is not on the comb.
+
+Symbol handling
+===============
+
+Tags
+----
+
+Every frame carries one symbol, identified by an 8-bit tag that the parser
+forms from frameId, subframeId, slotId and symbolId (the formula is in the
+interface specification, section Frame format). The tag is the linear symbol
+number at the 120 kHz numerology modulo 256. A frame has 1,120 symbols, and
+1,120 modulo 256 is 96. A count of 256 frames is 286,720 symbols, a multiple
+of 256, so the tag stays continuous when frameId wraps from 255 to 0.
+
+For example, frameId 3, subframeId 5, slotId 6 and symbolId 9 give
+3 x 96 + 5 x 112 + 6 x 14 + 9 = 941, and 941 modulo 256 is 173 (0xAD). The
+symbol goes to half 1 of its stream's buffer.
+
+Halves
+------
+
+For each stream and half, the buffer controller keeps a state, a tag, a
+count of committed subcarriers (9 bits) and the largest exponent among the
+committed subcarriers (4 bits).
+
+.. list-table:: Half states
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Meaning
+   * - FREE
+     - Holds nothing. The first good commit makes it FILLING with the frame's
+       tag.
+   * - FILLING
+     - Holds part of the symbol of its tag.
+   * - COMPLETE
+     - The count has reached 256.
+   * - ERRORED
+     - A bad frame (format error, bad FCS, or a lane that went down in
+       mid-frame) touched it. It stays ERRORED until released.
+
+A stream holds symbol E when its half with tag[0] = E[0] has tag E and is
+COMPLETE or ERRORED.
+
+Acceptance
+----------
+
+The scheduler keeps the expected tag E, the next symbol to start, and E
+becomes E+1 as soon as E starts. Sections tagged E or E+1 are accepted, and
+any other tag is late and counted in the stream's ``STREAM_LATE`` counter.
+While symbol A is being analysed, E is A+1, so
+sections of A are late and sections of A+2 are accepted. A+2 uses the half
+that A occupied, so it can only be written once the slot that read A has
+released that half.
+
+A section whose tag is accepted but whose half is not FREE and holds another
+tag is an overrun and counted in ``STREAM_OVERRUNS``. The first late or
+overrun section of a frame drops the rest of that frame, which is then not
+committed, and counts one event. When
+analysis is enabled, E is undefined until the first good frame commits, and
+until then every tag is accepted. That frame's tag defines E.
+
+Commit
+------
+
+Entries are written as the frame passes, but a half's count, largest
+exponent, state and tag change only at the end of the frame, after every
+entry of that frame has been written, and only if the frame was good. A good
+frame adds its number of comb subcarriers to the count and raises the largest
+exponent if needed. A bad frame makes the half ERRORED with the frame's tag,
+provided the half was FREE or already held that tag. The count does not
+check for repeated positions, so a comb subcarrier that arrives twice for one
+symbol is counted twice and the later value is kept.
+
+This ordering exists because one corrupted bit can otherwise complete a half
+before the FCS fails, and the corrupted symbol would then be reported as
+good.
+
+Start, slots and release
+------------------------
+
+The scheduler starts E when every enabled stream holds it and the symbol
+before it has finished its last slot. If the reference half is ERRORED at
+that point, no slot runs, every enabled stream is counted in
+``STREAM_MISSED``, every half tagged E is released and E becomes E+1.
+Otherwise E becomes E+1 and the started symbol's streams run in the order in
+which they came to hold it (lower stream index first on a tie), one slot
+each.
+
+* Slot 1 reads its stream and the reference from their buffers, and writes
+  the normalised reference into ``ref_store``.
+* Every later slot reads its stream from its buffer and the reference from
+  ``ref_store``.
+* The reference stream's own slot, when it is not slot 1, reads both inputs
+  from ``ref_store``. Its buffer half was already released at the end of
+  slot 1 and may hold sections of the symbol two ahead by then.
+
+A half is released (made FREE) when the slot that read it ends. The
+reference's half is released when slot 1 ends.
+
+Time-out
+--------
+
+A time-out keeps one silent or broken stream from stopping the others. The
+timer starts at the first commit or late section after E was last set,
+counts core cycles and expires after 16 x ``TIMEOUT`` cycles. It stops
+whenever E changes. The reset value of ``TIMEOUT`` is 1,115, which gives
+17,840 cycles, 2T. The first commit of E can come as much as one symbol of
+skew plus the section spread b before the slowest stream completes, so 2T
+covers b up to 8.92 us at one symbol of skew.
+
+When the timer expires before every enabled stream holds E:
+
+* If the reference half holds E and is COMPLETE, E starts with the streams
+  that hold it, in the usual order. Every other enabled stream is counted in
+  ``STREAM_MISSED``. Every half that no slot of this start reads and whose
+  tag is not newer than E is released. A tag t is not newer than E when
+  (t - E) modulo 256 is 0 or at least 128.
+* Otherwise no slot runs and every enabled stream is counted in
+  ``STREAM_MISSED``. E becomes L+1 if a late section was seen since E was
+  last set, where L is the tag of the most recent late section, and E+1
+  otherwise. Every half whose tag lies outside the new window {E, E+1} is
+  then released.
+
+If the last stream comes to hold E in the cycle in which the timer expires,
+the symbol starts as complete and nothing is counted as missed.
+
+Resynchronisation
+-----------------
+
+The move to L+1 is what brings the scheduler back after a source restarts its
+symbol count or a symbol is lost. Take a stream that sends 41, then 0, 1, 2
+while E is 42. Every section is late, the first late one starts the timer,
+and at its expiry L is 1 or 2, so E becomes 2 or 3 and that symbol is
+received whole.
+
+Two simpler rules fail. Moving to L itself chooses a symbol whose earlier
+sections were already dropped as late, which never completes, so the
+scheduler chases the incoming tags without starting again. Moving to E+1
+because some stream already holds it starts that symbol only at the expiry,
+by which time the early sections of the symbol after it have been dropped as
+late, and the scheduler then loses every second symbol for good. Moving past
+the most recent late tag costs the symbols up to L once and then runs at full
+rate.
+
+Skew absorbed
+-------------
+
+Consider a stream whose sections of one symbol span b (from its first section
+to its last). It completes symbol n at time c, and its first section of n+2
+arrives at c + 2T - b. That section must find the half of n released. If the
+stream runs in slot i and the last stream completes n at time s, the half is
+released at s + i x 0.264 us. The stream therefore absorbs a lead of
+
+   s - c <= 2T - b - i x 0.264 us
+
+over the slowest stream. For the stream in slot 1 that is 2T - b - 0.26 us,
+which is one symbol for b up to 8.6 us. Streams that lead together take the
+first slots, so the later of them absorb less. In the worst case 15 streams lead together, and the 15th
+absorbs 2T - b - 3.96 us, which is one symbol for b up to 4.96 us.
+
+.. list-table:: Largest lead absorbed, in us
+   :header-rows: 1
+
+   * - Slot of the leading stream
+     - b = 4.0 us
+     - b = 6.0 us
+     - b = 8.6 us
+   * - 1
+     - 13.58
+     - 11.58
+     - 8.98
+   * - 4
+     - 12.78
+     - 10.78
+     - 8.18
+   * - 12
+     - 10.67
+     - 8.67
+     - 6.07
+   * - 15
+     - 9.88
+     - 7.88
+     - 5.28
+
+A section that arrives earlier than this finds the half occupied and is
+counted as an overrun. Reading the reference from its own buffer in every
+slot would hold its half for the whole 4.22 us of analysis and absorb only
+2T - b - 4.22 us.
+
+Analysis arithmetic
+===================
+
+This section defines the analysis path bit for bit, and the reference model
+follows it exactly. Signed numbers are two's complement and ``>>>`` is an
+arithmetic shift. round(x / 2^s) means (x + 2^(s-1)) >>> s, which rounds half
+up, computed wide enough not to overflow. sat_N(x) clamps x to
+[-2^(N-1), 2^(N-1) - 1].
+
+Normalisation
+-------------
+
+For every subcarrier of a half with largest exponent max_exp, the normaliser
+computes s = max_exp - e + 2 and, for I and Q separately, y = sat_12(round(m /
+2^s)), where m is the 14-bit mantissa from the buffer. Because max_exp is at
+least e, s is at least 2. Large shifts give 0 or -1 as the formula says. The
+normaliser emits one stream sample and one reference sample per cycle in comb
+order.
+
+Take the frame of the interface specification's worked example, where a half
+holds exponents 4 and 6, so max_exp is 6.
+
+.. list-table:: Normalisation example
+   :header-rows: 1
+
+   * - Subcarrier word
+     - e
+     - s
+     - I: m, y
+     - Q: m, y
+   * - 0x49c00c80
+     - 4
+     - 4
+     - -6400, -400
+     - 3200, 200
+   * - 0x67f82000
+     - 6
+     - 2
+     - 8160, 2040
+     - -8192, -2048
+
+A mantissa of 8191 at s = 2 gives round(8191 / 4) = 2048, which saturates to
+2047.
+
+Reference store
+---------------
+
+During slot 1 the normalised reference (12-bit I and Q per comb position) is
+written into ``ref_store``, two positions per 64-bit word at address
+m = k / 2, and later slots read it back in the same order. The store is
+written and read on the core clock and is never read and written at the same
+address on the same edge.
+
+Cross-spectrum
+--------------
+
+With stream sample x = (xi, xq) and reference r = (ri, rq), 12 bits each:
+
+::
+
+   zi_full = xi*ri + xq*rq          (25 bits)
+   zq_full = xq*ri - xi*rq
+   Z = ( sat_15(round(zi_full / 2^9)), sat_15(round(zq_full / 2^9)) )
+
+For x = (1000, -500) and r = (800, 300), zi_full = 650,000 and
+zq_full = -700,000, so Z = (1270, -1367). Only x = r = (-2048, -2048)
+saturates. The output is 15 bits so that the first stage's difference fits
+the 16-bit halves of the delay-128 word.
+
+The samples of one stream-symbol enter the transform as 256 consecutive valid
+cycles in comb order, with ``in_first`` at position 0 and a gap of at least 8
+cycles between frames.
+
+Inverse transform
+-----------------
+
+``ifft256`` computes y[n] = sum over k of Z[k] exp(+j 2 pi n k / 256), without
+scaling, as a radix-2^2 single-path delay feedback pipeline with decimation
+in frequency. It advances every cycle, and between frames its input is zero,
+so the last frame of a symbol leaves the pipeline without waiting for more
+input. The transform is defined on a block of M samples, first with M = 256,
+then on each quarter with M = 64, 16 and 4.
+
+1. First butterfly (BF2I). For n < M/2, a[n] = x[n] + x[n+M/2] and
+   a[n+M/2] = x[n] - x[n+M/2]. The width grows by one bit.
+2. Second butterfly (BF2II). For h = 0 and 1, base = h M/2 and n < M/4,
+   b[base+n] = a[base+n] + t a[base+n+M/4] and
+   b[base+n+M/4] = a[base+n] - t a[base+n+M/4], with t = 1 for h = 0 and
+   t = +j for h = 1 (j (p + jq) = -q + jp, exact). The width grows by one
+   bit. For M = 4 the block ends here.
+3. Twiddle, for M = 256, 64 and 16. Quarter number 0, 1, 2, 3 has
+   r = 0, 2, 1, 3. Element n of a quarter (n < M/4) is multiplied by
+   W = exp(+j 2 pi n r / M), with C = round_away(16384 cos) and
+   S = round_away(16384 sin) (nearest integer, ties away from zero):
+   p' = sat_w(round((pC - qS) / 2^14)) and
+   q' = sat_w(round((pS + qC) / 2^14)), where w is the current width. The
+   width does not grow. Elements with r = 0 or n = 0 pass unchanged.
+4. Each quarter is then transformed the same way with M/4.
+
+For M = 256 and r = 1, element 32 has W = exp(j pi / 4) with
+C = S = 11585. For r = 2 the same element has C = 0 and S = 16384, which
+turns (p, q) into (-q, p). A width w with q = -2^(w-1) saturates there.
+
+.. list-table:: Transform widths and delay lines
+   :header-rows: 1
+
+   * - Point
+     - Width (I and Q each)
+     - Delay line
+     - Storage
+   * - Input
+     - 15
+     -
+     -
+   * - BF2I, M = 256
+     - 16
+     - 128
+     - ``fakeregfile_64x64``, two samples of 2 x 16 bits per word
+   * - BF2II, M = 256 (pair 1 done)
+     - 17
+     - 64
+     - ``fakeregfile_64x64``, one sample of 2 x 17 bits
+   * - BF2I, M = 64
+     - 18
+     - 32
+     - ``fakeregfile_32x46``, one sample of 2 x 18 bits
+   * - Pair 2 done
+     - 19
+     - 16 and shorter
+     - flops
+   * - Pair 3 done
+     - 21
+     -
+     -
+   * - Pair 4 done (output)
+     - 23
+     -
+     -
+
+A two-port macro in the transform is never read and written at the same
+address on the same edge. The behavioural models return the old data in that
+case, but the macro's own behaviour there is not characterised.
+
+The output comes in bit-reversed order. Output index j (0 to 255) carries
+y[bitrev8(j)], so the even delay bins come out in the first 128 cycles and the
+odd bins in the second 128. ``out_first`` marks index 0 and the latency is
+fixed.
+
+For example, a flat cross-spectrum Z[k] = (1000, 0) gives (256000, 0) at
+index 0 and zero everywhere else. A cross-spectrum Z[k] = 8000 exp(-j 2 pi 5k
+/ 256), rounded to integers, gives its peak (2047996, 0) at index 160, which
+is bin 5 (the exact sum is 2,047,997.6).
+
+A stream that lags the reference by tau gives its peak at bin
+tau x 256 x stride x 120 kHz. One bin is 32.55 ns divided by the stride, and
+one unit of the reported delay (1/256 bin) is 127 ps at stride 1.
+
+Peak search
+-----------
+
+For every output bin, with a = \|I\| and b = \|Q\| (unsigned, 23 bits):
+
+::
+
+   mag  = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)
+   e    = max(0, bitlength(mag) - 8)          (0 to 15)
+   mant = mag >> e                            (8 bits)
+   c    = mant << e
+
+mag fits in 23 bits because max + 3/8 min is at most 1.375 x 2^22. The peak
+k is the bin with the largest c, the lower bin index winning a tie. The even
+bins' (e, mant) are kept in a 128-entry table of 12 bits each, so that after
+the last output the search has the compressed values of both neighbours,
+k-1 and k+1 modulo 256, whether k is even or odd. With a = c(k-1), b = c(k)
+and d = c(k+1):
+
+::
+
+   den  = 2b - a - d
+   frac = 0                                             if den = 0
+        = sign(d - a) * floor(|d - a| * 128 / den)      otherwise, clamped to [-128, 128]
+   delay = sat_16((k < 128 ? k : k - 256) * 256 + frac)
+
+frac is in 1/256 of a bin and den is never negative, because b is the
+largest. For example, k = 5 with c(4) = 1000, c(5) = 4000 and c(6) = 2000
+gives den = 5000, frac = floor(128,000 / 5000) = 25 and delay = 1305, which
+is 5.10 bins or 166 ns at stride 1. The search also keeps the peak's complex
+value (``peak_i``, ``peak_q``) and its compressed magnitude.
+
+Phase tracker
+-------------
+
+The phase of the peak is atan2(peak_q, peak_i) in units of 2^-16 turn as a
+16-bit signed number, computed by a vectoring CORDIC. It must lie within
++-4 LSB, modulo 2^16, of round(atan2 / (2 pi) x 65536), which the model uses
+exactly. Half a turn therefore reads -32768, and a peak of (0, 0) reads 0.
+
+Each stream keeps a valid flag, the last phase p (16 bits), the unwrapped
+phase u (32 bits), the filtered phase f (32 bits) and the filtered delay fd
+(16 bits). The state is cleared by the core reset and while the stream's
+``STREAM_ENABLE`` bit is 0. A good result, with new phase p_new and delay,
+updates it as follows.
+
+* If not valid: u = p_new sign-extended, f = u, fd = delay, p = p_new, and
+  valid = 1.
+* Otherwise: d = (p_new - p) modulo 2^16 as a signed number,
+  u = u + d sign-extended (modulo 2^32), then, with this new u,
+  f = f + ((u - f) >>> alpha_phase) and
+  fd = fd + ((delay - fd) >>> alpha_delay), and p = p_new.
+
+The differences u - f and delay - fd are computed one bit wider than their
+operands, so the new f and fd always lie between the old value and the
+target. alpha_phase and alpha_delay (0 to 7) come from ``CONTROL``. An
+errored result leaves the state as it is. The record carries the state after
+the update.
+
+For example, p = 32000 followed by p_new = -32000 gives d = 1536, so u grows
+by 1536 as the phase crosses half a turn.
+
+Clocks, modes and resets
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock (port and SDC name)
+     - Edge
+     - Period in the SDC
+     - Setup / hold uncertainty after CTS
+     - Contents
+   * - ``lane0_clk`` to ``lane3_clk``
+     - west
+     - 2.5597 ns (390.625 MHz + 100 ppm)
+     - 100 / 10 ps
+     - ``lane_rx``, write side of the elastic buffer
+   * - ``core_clk``
+     - east, middle
+     - 1.000 ns
+     - 30 / 10 ps
+     - everything else except the trace pipeline
+   * - ``trace_clk``
+     - north, middle
+     - 2.000 ns
+     - 60 / 10 ps
+     - ``trace_pipe``
+
+The three kinds of clock are asynchronous to each other, and the four lane
+clocks are asynchronous among themselves. Insertion is capped at 350 ps and
+skew at 80 ps for every clock, because the PCS and trace-bus neighbours
+budgeted their ports against those figures. Before CTS the SDC adds its own
+skew estimate to the uncertainties, with jitter, skew and margin as separate
+terms.
+
+Modes
+-----
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are held at 0
+by case analysis and the clock names above are the only clocks. In ``shift``,
+``test_mode`` is 1, and a ``clock_mux`` at the root of every lane clock and
+of the trace clock selects ``core_clk``, so the whole block shifts from the
+core clock pin at 10 ns. ``scan_en`` is the shift enable and the test enable
+of every clock gate. Every clock gate is a ``clock_gate`` wrapper around one
+``ICGx1_ASAP7_75t_R`` and serves a register group of 16 bits or more with a
+common enable (trace stages, per-stream tracker state, configuration
+registers, the peak table and wide data registers).
+
+There are 16 scan chains, each inside one clock domain: one per lane, one for
+the trace pipeline and eleven in the core. The core's 12,000 or so flops give
+chains of about 1,100 flops, which take 11 us to load at 10 ns. No chain ends
+on a synchroniser's first stage. ``scan_out`` is tied low in the RTL and
+stitched by the flow.
+
+Resets
+------
+
+Every domain has its own active-low reset port. Each goes through a
+``reset_sync`` in its own domain, two flops built from ``DFFASRHQNx1`` that
+assert asynchronously and release on the second rising edge. These are the
+only flops with an asynchronous reset, because ASAP7 has no scan flop with
+one. Every other flop has a synchronous reset from its domain's synchroniser.
+
+An elastic buffer spans two domains, so both of its sides take both resets:
+the lane side is reset by ``laneN_rst_n & core_rst_n`` and the drain by
+``core_rst_n & laneN_rst_n``, each through its own ``reset_sync``. A reset
+of either side therefore empties the buffer on both sides.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect inside the block
+   * - ``laneN_rst_n``
+     - That lane's receive side and drain reset, its buffer empties, and the
+       frame in progress in its parser ends bad, which marks the half it
+       touched as ERRORED. Other lanes, the core and the trace pipeline go on.
+   * - ``core_rst_n``
+     - Configuration returns to its reset values (analysis disabled), every
+       stream buffer is empty, trackers and counters are cleared, the result
+       queue is emptied and every lane's elastic buffer empties on both
+       sides. The trace pipeline goes on.
+   * - ``trace_rst_n``
+     - The two stages' valid bits clear. Other domains go on.
+
+What every port does during and just after each reset is given in the
+interface specification, section Resets.
+
+Lane handshake
+--------------
+
+A lane clock can be stopped while the core is reset. A lane flop with a
+synchronous reset then keeps its value, so a plain ready flag or write pointer
+cannot be trusted after the core reset ends. The core side waits for a lane to
+show that it has clocked its own reset out, and the lane side waits for the
+core to show that it has cleared its read pointer.
+
+* ``lane_ready`` is the output of the lane-side reset synchroniser. It falls
+  as soon as either reset asserts, even with no lane clock, and rises two
+  lane edges after both are released, by which time the lane logic has
+  applied its reset.
+* The core side keeps ``core_armed``. The drain's reset and a synchronised
+  ``lane_ready`` of 0 clear it and the read pointer. A synchronised
+  ``lane_ready`` of 1 sets it. Only an armed drain reads.
+* The lane side keeps ``seen_disarm``, cleared by its reset and set when the
+  synchronised ``core_armed`` is 0. Words are accepted only when
+  ``seen_disarm`` is 1 and the synchronised ``core_armed`` is 1. Until then
+  they are dropped and counted, and the write pointer stays at 0.
+
+``seen_disarm`` keeps the lane from acting on a synchronised ``core_armed``
+that is still 1 from before the reset, while the core has not yet cleared its
+read pointer.
+
+Crossings
+---------
+
+Every crossing goes through a ``sync_cell``, two flops per bit without reset,
+whose first stage takes the foreign signal directly and feeds only the second.
+The crossings are the 7-bit Gray write and read pointers of each lane,
+``lane_ready`` and ``core_armed``, and each lane's 16-bit Gray drop counter,
+which ``lane_drain`` converts to binary for ``LANE_DROPS``. The elastic
+buffer's data and boundary bits are read only behind a synchronised write
+pointer. The Gray pointers must reach their first synchroniser flop within
+800 ps of launch, with at most 150 ps between bits.
+
+Lane latency
+============
+
+A word must reach the core-domain read-data register within 2 lane cycles
+plus 6 core cycles of reaching the lane port, which the instrument's
+timestamp correction assumes. That is 11.12 ns at the nominal 2.56 ns lane
+period. The path is met by construction and no stage may be added to it.
+
+.. list-table:: Lane port to read-data register
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Step
+     - Edge
+     - Time
+   * - Port word captured
+     - lane edge 1
+     - up to 1 lane cycle from the port
+   * - Macro written, ``wptr_gray`` advanced
+     - lane edge 2
+     - 1 lane cycle
+   * - Pointer reaches the first synchroniser flop
+     -
+     - at most 0.8 ns, under 0.1 ns as placed
+   * - First stage samples the new pointer (one more cycle if it misses)
+     - core edge 1
+     - up to 2 core cycles
+   * - Second stage
+     - core edge 2
+     - 1 core cycle
+   * - Macro read (``ren``, ``raddr`` from the second stage)
+     - core edge 3
+     - 1 core cycle
+   * - Read-data register loaded
+     - core edge 4
+     - 1 core cycle
+
+The worst case is 2 lane cycles plus 5 core cycles plus the pointer's wire
+delay. The spare core cycle of the bound covers that delay, which is why the
+Gray buses must meet their 800 ps limit as placed. The testbench measures the
+largest latency it sees, with the lane clocks at their nominal period, as
+``FIGURE lane_latency_ns``. Its limit of 11.12 ns uses the nominal period,
+while a lane 100 ppm slow would allow 11.1205 ns.
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Clocks
+     - Place
+   * - Lane elastic buffer
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+     - lane write, core read
+     - west edge, pins east
+   * - Stream buffer
+     - ``fakeram_256x64``
+     - 16
+     - 16.72 x 42.0
+     - core
+     - north and south rows
+   * - Transform delay 128 and 64
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - core
+     - east edge, pins west
+   * - Transform delay 32
+     - ``fakeregfile_32x46``
+     - 1
+     - 6.08 x 16.8
+     - core
+     - east edge, pins west
+   * - Reference store
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - core
+     - east edge, pins west
+
+The requirement's estimate was 23 macros. The reference store adds one. It
+lets every half, the reference's included, be released when the slot that
+read it ends, which is what absorbs one symbol of skew (see Skew absorbed).
+
+Every macro sits behind a wrapper (``ram_256x64``, ``regfile_64x64``,
+``regfile_32x46``, ``regfile_128x64``) whose macro instance is ``u_macro``.
+The register files' write masks are tied to all ones. The shipped
+register-file models have other ports, so the project keeps its own
+behavioural models with the kit's module and pin names. The macros have
+typical-corner views only, so their timing carries a 10% derate, and every
+figure that rests on them is an estimate.
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+.. list-table:: Area estimate
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Scan flops at 0.36 um2
+     - 14,000
+     - 5,040
+   * - Gates at 0.08 um2
+     - 38,000
+     - 3,040
+   * - Clock tree and repair, 15%
+     -
+     - 1,212
+   * - Cells
+     -
+     - 9,292
+   * - ``fakeram_256x64`` at 702.2 um2
+     - 16
+     - 11,236
+   * - ``fakeregfile_64x64`` at 234.1 um2
+     - 6
+     - 1,404
+   * - ``fakeregfile_32x46``
+     - 1
+     - 102
+   * - ``fakeregfile_128x64``
+     - 1
+     - 281
+   * - Total
+     -
+     - 22,315
+
+At 52% starting utilisation the core needs 42,900 um2. A 3:2 rectangle of that
+area is 253.7 x 169.1 um, and we round it to a core of 256 x 168 um
+(43,008 um2, 51.9%). With 4 um between core and die the die is 264 x 176 um.
+The flow snaps the core height to the 0.27 um row grid. The first synthesis
+replaces these figures (see Sizing).
+
+Arrangement
+-----------
+
+::
+
+    north: trace_clk, trace_rst_n, trace_in (middle third)
+    +-----------------------------------------------------------+
+    |L0 | [S0|ch|S1][S2|ch|S3][S4|ch|S5][S6|ch|S7]  north row |D1 |
+    |   |           trace stage 1 bank (middle third)         |D2 |
+    |L1 | parsers -> router          read_select -> analysis |   |  east: core_clk,
+    |   |                                                      |   |  cmd_*, res_*, test
+    |L2 |           trace stage 2 bank (middle third)         |D3 |
+    |L3 | [S8|ch|S9][SA|ch|SB][SC|ch|SD][SE|ch|SF]  south row |R  |
+    +-----------------------------------------------------------+
+    south: trace_out (middle third)
+    L = lane elastic buffer, S = stream buffer, ch = channel,
+    D = transform delay line, R = reference store
+
+Each lane owns a quarter of the west edge (42 um of core height). Its elastic
+buffer sits flush with the west core edge, mirrored so that its pins face
+east, and the lane's write logic, Gray pointers, synchronisers and read-data
+register are packed at that pin face.
+
+The 16 stream buffers form a north row and a south row of eight, flush with
+the core edges. Each row is four pairs, and the two macros of a pair are
+mirrored to face one shared channel of at least 15 um, which holds both
+buffers' controllers, write selection and the first stage of the read
+collection. A narrower channel leaves rows too short to receive tap cells
+(each side loses 2 um of rows to the macro halo), and every cell must lie
+within 30 um of a tap. A row is 8 x 16.72 + 4 x 15 = 193.8 um wide, which leaves 62.2 um of the core width
+for the lane column, the east macro column and the gaps beside them. The rows
+are 42 um tall, so the centre band between them is 84 um tall.
+
+The centre band carries the data flow from west to east, with the parsers
+and router in its west part and the analysis path in its east part, beside
+the transform's macros. The transform's three register files and the
+reference store sit flush with the east core edge, pins facing west. D1 and
+D2 stack 56 um down from the north edge and D3 and R stack 50.4 um up from
+the south edge, which leaves 61.6 um of the east edge between them for the
+command, result, clock and test pins.
+
+Trace bus
+---------
+
+The trace stage-1 bank sits just below the north row and the stage-2 bank
+just above the south row, both in the middle third and in ascending bit
+order. Each bank is 513 flops, about 185 um2, which at 60% density is a strip of
+about 88 x 3.5 um.
+The bus therefore crosses both macro rows on M5 to M7, above the macros' M1
+to M4 obstructions. 513 wires need 24.6 um of M5 at full density. The middle
+third (88 um) holds 1,833 M5 tracks, and after the kit's M5 straps (a pair
+every 2.16 um, about 15% of the layer) about 1,560 remain, so the bus uses a
+third of them. Stage 1 to stage 2 is about 84 um, which is short against the
+2 ns trace period.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - West
+     - four lanes: ``laneN_clk``, ``laneN_rst_n``, ``laneN_rx_*``
+     - 288
+     - each lane in its quarter (42 um), 0.61 um apart
+   * - East
+     - ``core_clk``, ``core_rst_n``, ``cmd_*``, ``res_*``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 170
+     - the 61.6 um between the east macros, 0.36 um apart
+   * - North
+     - ``trace_clk``, ``trace_rst_n``, ``trace_in_data``, ``trace_in_valid``
+     - 515
+     - middle third (88 um), ascending bit order, 0.17 um (3.5 M5 tracks) apart
+   * - South
+     - ``trace_out_data``, ``trace_out_valid``
+     - 513
+     - middle third, ascending bit order
+
+North and south pins are on M5 and east and west pins on M4. The command and
+result registers sit at the east pins. The result outputs have 1.0 - 0.55 -
+0.03 = 0.42 ns from the clock and the command inputs 0.52 ns to the
+register, so every output of those interfaces comes straight from a flop,
+and every input reaches a flop through a few gates at most.
+
+Gray pointers
+-------------
+
+Both pointer buses of a lane run between the lane logic and the synchronisers
+at the elastic buffer's pin face, within about 20 um. The wire there costs a
+few picoseconds, so the 800 ps launch-to-first-flop limit and the 150 ps
+spread leave a wide margin. The project's report gives each bit's delay and
+the spread per bus from routed parasitics at both corners.
+
+Power grid and IR drop
+----------------------
+
+The grid keeps the kit's M1 and M2 rails and M5 and M6 straps, and adds M7
+straps and an M8 and M9 mesh. The top (M9) straps are the block's VDD and VSS
+pins. The macros take their supply on their M4 pins through the M5 straps
+above them. Signals stay on M1 to M7.
+
+.. list-table:: Power estimate for the drop analysis
+   :header-rows: 1
+
+   * - Load
+     - Count
+     - mW each
+     - mW
+   * - ``fakeram_256x64``
+     - 16
+     - 2.0
+     - 32.0
+   * - ``fakeregfile_64x64``
+     - 6
+     - 1.2
+     - 7.2
+   * - ``fakeregfile_32x46``
+     - 1
+     - 0.8
+     - 0.8
+   * - ``fakeregfile_128x64`` (our estimate)
+     - 1
+     - 1.5
+     - 1.5
+   * - Standard cells (our estimate)
+     -
+     -
+     - about 25
+   * - Total
+     -
+     -
+     - about 67
+
+The requirement gives no figure for ``fakeregfile_128x64``, and we use 1.5 mW,
+interpolated by depth between the 64x64 and 256x64 figures. At 0.7 V the
+block draws about 96 mA on each rail, and 2% of the supply is 14 mV. The
+hottest region is a macro row, 16 mW (23 mA) in a strip of 256 x 42 um at a
+core edge. The grid script is designed to the allocation below, and the
+sign-off drop analysis at the workload's power measures the total.
+
+.. list-table:: Static drop allocation per rail
+   :header-rows: 1
+
+   * - Part
+     - mV
+   * - M9 and M8 mesh from the pins
+     - 3
+   * - M7 straps and their vias
+     - 3
+   * - M5 and M6 straps, macro pins
+     - 4
+   * - M2 and M1 rails and vias
+     - 3
+   * - Margin
+     - 1
+   * - Total, 2% of 0.7 V
+     - 14
+
+The 2% is the block's share of the drop. The chip grid's drop to our M9 pins
+adds to it and is budgeted at the chip level.
+
+Clock trees
+-----------
+
+The core clock enters at the middle of the east edge and runs as a planned
+trunk on upper metal along the centre band, with balanced branches to the
+eight macro channels, the analysis logic and the four lane read sides at the
+west edge. The farthest sinks are about 256 um across and 84 um up or down
+from the pin, which makes its 350 ps insertion cap the tightest clock target.
+Each lane clock has a local tree in its quarter of the west edge (42 um), and
+the trace clock a spine down the middle third to its two banks (about
+130 um).
+
+.. list-table:: Core clock insertion budget at the slow corner
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - Trunk, about 256 um of repeated upper metal
+     - 150
+   * - Branches and leaf buffers
+     - 100
+   * - Clock gate
+     - 40
+   * - Margin
+     - 60
+   * - Cap
+     - 350
+
+Skew is capped at 80 ps in every domain. The lane and trace trees also pass
+through their ``clock_mux`` and fit well inside the cap. The sign-off timing
+checks cover only some registers, so the project's own scripts measure
+insertion and skew over every register of every clock, and the SLVT share,
+against the specification's caps.
+
+Vt mix
+------
+
+At most 25% of the cells are SLVT, for the module's leakage budget. The flow
+maps with RVT and LVT and lets repair use SLVT within that share.
+
+Stream count
+============
+
+``NUM_STREAMS`` sets the number of stream buffers, the per-stream state and
+the analysis length. The architects accept 12 to 16 after trial synthesis,
+and it is planned at 16. Each stream costs one ``fakeram_256x64`` (702 um2)
+and about 260 flops and 500 gates (about 135 um2), so going from 16 to 12
+streams saves about 3,350 um2 of the 22,315 um2 and shortens the analysis
+from 4,224 to 3,168 cycles. At 12 streams the rows become three pairs each.
+
+Sizing
+------
+
+The figures in this subsection are estimates made before synthesis. The
+first synthesis at ``NUM_STREAMS`` = 16 fills the right-hand column, and its
+figures then replace the estimates everywhere in this plan. The
+specification's size ceiling (104,000 cells) is checked against the
+synthesised count.
+
+.. list-table:: Size at NUM_STREAMS = 16
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - First synthesis
+   * - Flops
+     - 14,000
+     -
+   * - Other cells
+     - 38,000
+     -
+   * - Instances
+     - 52,000
+     -
+   * - Cell area (um2, with 15% for tree and repair)
+     - 9,300
+     -
+   * - Core at 52% (um)
+     - 256 x 168
+     -
+
+.. list-table:: Flop estimate by unit
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - Trace pipeline (2 x 513)
+     - 1,030
+   * - Lane boundary bits (4 x 64 x 5) and lane logic
+     - 1,720
+   * - Parsers (4)
+     - 1,600
+   * - Router queues and merge registers
+     - 1,350
+   * - Buffer controllers (16)
+     - 1,460
+   * - Transform pipeline and short delay lines
+     - 1,250
+   * - Peak table (128 x 12)
+     - 1,540
+   * - Trackers (16 x 97)
+     - 1,550
+   * - Registers and counters
+     - 1,700
+   * - Command buffer and result queue
+     - 1,540
+   * - Other control
+     - 260
+   * - Total
+     - 15,000
+
+Counted by unit, the flops come to about 7% above the planned 14,000, which
+is within the accuracy of either figure.
