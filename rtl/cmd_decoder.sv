@@ -1,8 +1,8 @@
 // Command packet decoder. We collect a whole packet first, holding up to 16 write data words,
-// and only look at the register map once cmd_last has arrived, so a malformed packet changes
-// nothing. The packet is then executed through a two-stage access pipeline (request, response)
-// into config_regs, and its reply is queued for result_tx. cmd_ready stays low from the last
-// word of a packet until its reply has been queued.
+// and only touch the registers once cmd_last has arrived, so a malformed packet changes nothing.
+// The packet then runs through a three-stage access pipeline into config_regs (request, status,
+// read data) and its reply words go into a small queue for result_tx. cmd_ready stays low from
+// the last word of a packet until the whole reply has been queued.
 module cmd_decoder (
     input  logic        clk,
     input  logic        rst_n,
@@ -16,7 +16,7 @@ module cmd_decoder (
     output logic        reg_write,
     output logic        reg_read,
     output logic [15:0] reg_addr,
-    output logic [63:0] reg_wdata,
+    output logic [31:0] reg_wdata,
     input  logic [63:0] reg_rdata,
     input  logic        reg_addr_error,
     input  logic        reg_rejected,
@@ -58,9 +58,9 @@ module cmd_decoder (
         entry_last <= cmd_last;
     end
 
-    // A word taken while cmd_ready is high is always consumed in the next cycle, because
-    // cmd_ready is high only while collecting. So the valid flag only has to hold when
-    // cmd_ready is low.
+    // While cmd_ready is high the entry word is consumed every cycle, so the flag only has to
+    // hold while cmd_ready is low. cmd_ready falls one cycle after a packet's last word, and a
+    // word that arrives in that cycle waits here until the next packet is collected.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 1'b0;
@@ -109,10 +109,11 @@ module cmd_decoder (
     end
 
     // Write data buffer
-    logic [63:0] write_buffer [MAX_WRITE_WORDS];
+    logic [31:0] write_buffer [MAX_WRITE_WORDS];
 
     for (genvar i = 0; i < MAX_WRITE_WORDS; i++) begin : g_buffer
-        logic buffer_clk;
+        logic        buffer_clk;
+        logic [31:0] buffer_word;
 
         clock_gate u_gate (
             .clk_in     (clk),
@@ -122,20 +123,24 @@ module cmd_decoder (
         );
 
         always_ff @(posedge buffer_clk) begin
-            write_buffer[i] <= entry_data;
+            buffer_word <= entry_data[31:0];
         end
+
+        assign write_buffer[i] = buffer_word;
     end
 
     // Packet check
     logic is_write;
     logic is_read;
     logic length_ok;
+    logic check_bad;
     logic packet_bad;
 
     assign is_write = opcode == OPCODE_WRITE;
     assign is_read = opcode == OPCODE_READ;
     assign length_ok = is_write ? (word_count <= 8'(MAX_WRITE_WORDS) && data_count == word_count[4:0])
                                 : data_count == '0;
+    assign check_bad = !(is_write || is_read) || word_count == '0 || !length_ok;
 
     // Execution sequence
     step_t      step;
@@ -155,13 +160,17 @@ module cmd_decoder (
     logic       s2_header;
     logic       s2_fetch;
     logic       s2_last;
+    logic       s3_header;
+    logic       s3_fetch;
+    logic       s3_last;
 
     assign last_index = index + 1'b1 == word_count;
     assign has_credit = credits != '0;
     assign issue_access = !cmd_ready && step == ACCESS;
     assign issue_header = !cmd_ready && step == HEADER && has_credit;
     assign issue_fetch = !cmd_ready && step == FETCH && has_credit;
-    assign pipe_empty = !(reg_write || reg_read || s1_header || s2_check || s2_header || s2_fetch);
+    assign pipe_empty = !(reg_write || reg_read || s1_header || s2_check || s2_header || s2_fetch
+                          || s3_header || s3_fetch);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -175,7 +184,7 @@ module cmd_decoder (
         end else begin
             case (step)
                 DECIDE: begin
-                    if (packet_bad_next()) begin
+                    if (check_bad) begin
                         step <= HEADER;
                     end else begin
                         step <= ACCESS;
@@ -187,8 +196,10 @@ module cmd_decoder (
                     end
                 end
                 HEADER: begin
-                    if (has_credit) begin
-                        step <= (is_read && !packet_bad) ? FETCH : FINISH;
+                    if (has_credit && is_read && !packet_bad) begin
+                        step <= FETCH;
+                    end else if (has_credit) begin
+                        step <= FINISH;
                     end
                 end
                 FETCH: begin
@@ -205,13 +216,9 @@ module cmd_decoder (
         end
     end
 
-    function automatic logic packet_bad_next();
-        return !(is_write || is_read) || word_count == '0 || !length_ok;
-    endfunction
-
     always_ff @(posedge clk) begin
         if (step == DECIDE) begin
-            packet_bad <= packet_bad_next();
+            packet_bad <= check_bad;
         end
     end
 
@@ -223,11 +230,27 @@ module cmd_decoder (
         end
     end
 
+    // The buffer word for the next write is picked by a one-hot pointer, which keeps the
+    // 16-way selection shallow enough for one cycle.
+    logic [MAX_WRITE_WORDS-1:0] word_select;
+    logic [31:0]                selected_word;
+
+    always_ff @(posedge clk) begin
+        if (step == DECIDE) begin
+            word_select <= MAX_WRITE_WORDS'(1);
+        end else if (issue_access) begin
+            word_select <= word_select << 1;
+        end
+    end
+
+    always_comb begin
+        selected_word = '0;
+        for (int i = 0; i < MAX_WRITE_WORDS; i++) begin
+            selected_word = selected_word | (write_buffer[i] & {32{word_select[i]}});
+        end
+    end
+
     // Request stage
-    logic [63:0] selected_word;
-
-    assign selected_word = write_buffer[index[3:0]];
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             reg_write <= 1'b0;
@@ -245,6 +268,8 @@ module cmd_decoder (
     always_ff @(posedge clk) begin
         if (issue_access || issue_fetch) begin
             reg_addr <= base_addr + {8'h00, index};
+        end
+        if (issue_fetch) begin
             s1_last <= last_index;
         end
         if (issue_access) begin
@@ -252,7 +277,7 @@ module cmd_decoder (
         end
     end
 
-    // Response stage
+    // Status and read data stages
     logic addr_error_seen;
     logic rejected_seen;
 
@@ -261,15 +286,20 @@ module cmd_decoder (
             s2_check <= 1'b0;
             s2_header <= 1'b0;
             s2_fetch <= 1'b0;
+            s3_header <= 1'b0;
+            s3_fetch <= 1'b0;
         end else begin
             s2_check <= reg_write || (reg_read && !s1_fetch);
             s2_header <= s1_header;
             s2_fetch <= s1_fetch;
+            s3_header <= s2_header;
+            s3_fetch <= s2_fetch;
         end
     end
 
     always_ff @(posedge clk) begin
         s2_last <= s1_last;
+        s3_last <= s2_last;
     end
 
     always_ff @(posedge clk) begin
@@ -290,11 +320,11 @@ module cmd_decoder (
     logic [64:0] pop_word;
     logic        pop;
 
-    assign header_word = {OPCODE_WRITE ^ OPCODE_WRITE | 8'h80 | opcode, sequence_number, word_count, 32'h0,
+    assign header_word = {8'h80 | opcode, sequence_number, word_count, 32'h0,
                           5'b0, rejected_seen, addr_error_seen, packet_bad};
     assign header_last = packet_bad || !is_read;
-    assign push = s2_header || s2_fetch;
-    assign push_word = s2_header ? {header_last, header_word} : {s2_last, reg_rdata};
+    assign push = s3_header || s3_fetch;
+    assign push_word = s3_header ? {header_last, header_word} : {s3_last, reg_rdata};
     assign pop = reply_valid && reply_ready;
 
     word_queue #(
@@ -308,15 +338,14 @@ module cmd_decoder (
         .push_data(push_word),
         .pop      (pop),
         .pop_data (pop_word),
-        .not_empty(reply_valid),
-        .count    ()
+        .not_empty(reply_valid)
     );
 
     assign reply_last = pop_word[64];
     assign reply_data = pop_word[63:0];
 
     // One credit per queue entry, taken when a reply word is issued and returned when it
-    // leaves, so a fetched word always finds room when it arrives two cycles later.
+    // leaves, so a fetched word always finds room when it arrives three cycles later.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credits <= 3'(REPLY_DEPTH);

@@ -10,19 +10,20 @@ module word_queue #(
     input  logic [WIDTH-1:0]         push_data,
     input  logic                     pop,
     output logic [WIDTH-1:0]         pop_data,
-    output logic                     not_empty,
-    output logic [$clog2(DEPTH):0]   count
+    output logic                     not_empty
 );
 
     localparam int POINTER_BITS = $clog2(DEPTH);
 
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS:0]   count;
     logic [WIDTH-1:0]        entry [DEPTH];
 
     // Entries
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-        logic entry_clk;
+        logic             entry_clk;
+        logic [WIDTH-1:0] entry_word;
 
         clock_gate u_gate (
             .clk_in     (clk),
@@ -32,19 +33,25 @@ module word_queue #(
         );
 
         always_ff @(posedge entry_clk) begin
-            entry[i] <= push_data;
+            entry_word <= push_data;
         end
+
+        assign entry[i] = entry_word;
     end
 
     assign pop_data = entry[read_pointer];
-    assign not_empty = count != '0;
 
     // Pointers and fill level
+    logic [POINTER_BITS:0] count_next;
+
+    assign count_next = count + push - pop;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= '0;
             read_pointer <= '0;
             count <= '0;
+            not_empty <= 1'b0;
         end else begin
             if (push) begin
                 write_pointer <= write_pointer + 1'b1;
@@ -52,7 +59,8 @@ module word_queue #(
             if (pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
-            count <= count + push - pop;
+            count <= count_next;
+            not_empty <= count_next != '0;
         end
     end
 
