@@ -20,6 +20,7 @@ coverage:
 unit:
 	@for runner in tests/unit/run_*.sh; do \
 	    name=$$(basename $$runner .sh); \
+	    mkdir -p build/unit/$${name#run_}; \
 	    bash $$runner build/unit/$${name#run_} > build/unit_$${name#run_}.log 2>&1 \
 	        && echo "unit $${name#run_}: pass" || { echo "unit $${name#run_}: FAIL (build/unit_$${name#run_}.log)"; exit 1; }; \
 	done
