@@ -172,6 +172,7 @@ module phase_tracker #(
     end
 
     // load phase and old state
+    // An errored result skips the update below, so its record repeats the stored state.
     // A stream without history is loaded with the new phase and delay instead, so its steps come out as
     // zero and the update below needs no separate first-result path.
     logic        load_clk;
@@ -211,7 +212,7 @@ module phase_tracker #(
 
     clock_gate u_unwrap_gate (
         .clk_in     (clk),
-        .enable     (cordic_done || update_step[1]),
+        .enable     (cordic_done || (update_step[1] && !result_error)),
         .test_enable(test_enable),
         .clk_out    (unwrap_clk)
     );
@@ -231,7 +232,7 @@ module phase_tracker #(
 
     clock_gate u_filter_gate (
         .clk_in     (clk),
-        .enable     (cordic_done || update_step[4]),
+        .enable     (cordic_done || (update_step[4] && !result_error)),
         .test_enable(test_enable),
         .clk_out    (filter_clk)
     );

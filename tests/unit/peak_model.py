@@ -111,8 +111,10 @@ class Tracker:
     def disable(self, stream):
         self.state[stream] = None
 
-    def update(self, stream, phase, delay, alpha_phase, alpha_delay, store):
+    def update(self, stream, phase, delay, alpha_phase, alpha_delay, store, error=False):
         held = self.state[stream]
+        if error and held is not None:
+            return held[1], held[2], held[3]
         if held is None:
             unwrapped = phase
             filtered = unwrapped
@@ -280,7 +282,8 @@ def evaluate(frames):
         worst = max(worst, abs(phase_error(phase, ideal)))
         store = not frame["error"] and (frame["enable"] >> frame["stream"]) & 1
         unwrapped, filtered, filtered_delay = tracker.update(
-            frame["stream"], phase, peak["delay"], frame["alpha_phase"], frame["alpha_delay"], store)
+            frame["stream"], phase, peak["delay"], frame["alpha_phase"], frame["alpha_delay"], store,
+            bool(frame["error"]))
         results.append(dict(peak, phase=phase, ideal=ideal, unwrapped=unwrapped, filtered=filtered,
                             fd=filtered_delay))
     return results, worst
