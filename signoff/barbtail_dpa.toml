@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/barbtail_dpa/base/1_synth.v"
+synth = "build/flow/results/asap7/barbtail_dpa/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/barbtail_dpa/base/6_final.odb"
 gds = "build/flow/results/asap7/barbtail_dpa/base/6_final.gds"
 
@@ -33,3 +33,39 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_path.u_rx.wptr_gray*", "u_lane*.u_path.u_drain.rptr_gray*", "u_lane*.u_path.u_drain.core_armed*", "u_lane*.u_path.u_lane_reset.rst_n*", "u_lane*.u_path.u_rx.drop_count_gray*"]
+reason = "Gray write and read pointers, Gray drop counters and the arming handshake, each into a two-flop synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_path.u_rx.flags_array*"]
+reason = "boundary flags of an elastic-buffer entry, read by the core only after the synchronised write pointer has passed the entry"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n", "core_rst_n", "trace_rst_n"]
+reason = "asynchronous reset ports, each released through two-flop reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n", "core_rst_n", "trace_rst_n"]
+reason = "in scan shift the tester holds every reset inactive"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "synthesis maps flops to scan flops with SE and SI tied low; the flow connects scan_en after synthesis and stitches the chains in placement"
+
+[power]
+mode = "func"
+
+[routing]
+top_supply_layer = "M9"

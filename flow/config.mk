@@ -1,0 +1,66 @@
+# OpenROAD-flow-scripts configuration of barbtail_dpa in ASAP7
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME     = barbtail_dpa
+export DESIGN_NICKNAME = barbtail_dpa
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+# The flow reads a copy of the SDC, so it is told where the shared parts are
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# Macros
+MACROS = fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# LVT comes first so that flops and clock buffers are LVT. RVT stays in the list
+# because the port driver of the constraints (BUFx4_ASAP7_75t_R) must be loaded.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export CORNER             = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE    :=
+export DFF_MAP_FILE       = $(FLOW_SCRIPTS)/scan_flops.v
+export POST_SYNTH_TCL     = $(FLOW_SCRIPTS)/scan_enable.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The transform's twiddle tables (256 x 48 bits) are read-only and become logic.
+# Every writable store is a macro, so the guard against flop-array memories is raised.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Repair corners, SS for setup and FF for hold
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 4
+export FOOTPRINT_TCL     = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL       = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL           = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL      = $(FLOW_SCRIPTS)/check_supply.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY      = 0.62
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+export POST_RESIZE_TCL    = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_place.tcl
+export SKIP_REPORT_METRICS ?= 1
