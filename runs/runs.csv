@@ -4,3 +4,4 @@ synth_rom_guard,working tree before a318a84,synthesis (stopped by the memory gua
 macro_snap,working tree before a318a84,macro placement (stopped by the legality check),,,,,,
 place_a318a84,a318a84,detailed placement,+60.9 ps (core_clk SS),0 ps,-58.3 ps (core_clk FF before the tree),0.0985 (global placement),not run,18282 um2 cells + 10214 um2 macros
 ci_a318a84,a318a84,detailed placement and early sign-off (SIGNOFF PARTIAL),+60.9 ps (core_clk SS),0 ps,-58.3 ps (core_clk FF before the tree),0.0985 (global placement),not run,18282 um2 cells + 10214 um2 macros
+explore_cts_a318a84,a318a84,clock tree (stopped: RSZ-0060 in hold repair),-372 ps (res_valid SS after the tree),,-534 ps (cmd_data FF),,not run,
