@@ -51,7 +51,7 @@ their plusargs.
      - Sections are accepted only inside a two-symbol window around the
        expected tag, and others are counted as late. A time-out releases the
        halves that can no longer be analysed.
-     - ``+test=restart``, ``+test=silence`` (a late section after a
+     - ``+test=restart`` (restarted count, and late sections after a
        time-out)
    * - 4
      - Entry split between two sections
@@ -61,7 +61,9 @@ their plusargs.
      - serious
      - A one-subcarrier merge register per stream holds the lone half until
        its partner arrives.
-     - ``+test=split``
+     - ``+test=workload``, whose vectors split pairs at odd comb positions
+       within and across frames, including stride 4 from subcarrier 0 split
+       at PRB 33
    * - 5
      - Counts committed before the FCS
      - One corrupted bit in a section. The half reaches 256 subcarriers before
@@ -87,7 +89,8 @@ their plusargs.
        time-out.
      - minor
      - The transform advances every cycle, with zero input between frames.
-     - ``+test=silence`` (last symbol followed by silence)
+     - ``+test=workload``, whose last symbol is followed by silence on every
+       lane
    * - 8
      - Stride-1 width rule one bit too strict
      - At 13 bits a contiguous comb needs 0.94 subcarriers per core cycle at
@@ -117,10 +120,11 @@ their plusargs.
      - Latency goal at the nominal lane period
      - With a lane 100 ppm slow the bound is 11.1205 ns, not 11.12 ns.
      - minor
-     - Not changed. The workload run measures the latency with the lane
-       clocks at their nominal 2.56 ns, and the path has about one core
-       cycle of margin.
-     - ``+test=workload`` (``lane_latency_ns``)
+     - Not changed. The latency is measured with the lane clocks at their
+       nominal 2.56 ns, and the path has about one core cycle of margin.
+     - lane-path unit testbench (``make unit``): 9.10 ns worst. The top-level
+       testbench cannot see the core read register, so the sign-off goal
+       ``bench_lane_latency_ns`` is open in the pending list
    * - 12
      - A plain ready flag cannot show a lane's reset
      - Lane 3's clock is stopped through a core reset. A ready flag built
@@ -180,19 +184,19 @@ their plusargs.
      - ``+test=skew``
    * - 16
      - Skew of 2T - b - 0.26 us holds for slot 1 only
-     - b = 8.6 us and three lanes lead the fourth by 6.5 us. The 12 leading
-       streams take slots 1 to 12, and the one in slot 12 frees its half
-       6.5 + 3.17 = 9.67 us after it completed, but its sections of E+2 start
-       at 9.24 us and are counted as overruns.
+     - b = 8.6 us and eleven of the 12 streams lead the last by 6.5 us. The
+       leading streams take slots 1 to 11, and the one in slot 11 frees its
+       half 6.5 + 2.90 = 9.40 us after it completed, but its sections of E+2
+       start at 9.24 us and are counted as overruns.
      - serious
      - None in the design. The stream in slot i absorbs 2T - b - i x 0.264
        us, and the plan states that. One symbol of lead is absorbed in every
-       slot for b up to 4.96 us, and in slot 1 for b up to 8.6 us. A third
-       half per stream would need a second macro per stream (16 more, about
-       11,200 um2). Open against the requirement's one symbol for widely
+       slot for b up to 6.02 us at 12 streams (4.96 us at 16), and in slot 1
+       for b up to 8.6 us. A third half per stream would need a second macro
+       per stream (12 more, about 8,400 um2). Open against the requirement's one symbol for widely
        spread sections.
-     - ``+test=skew``: one leading stream at the slot-1 limit, 15 leading
-       streams at the slot-15 limit
+     - ``+test=skew`` covers the slot-1 limit and just beyond it. The
+       later-slot limit is stated and not tested
    * - 17
      - Errored reference on a normal start
      - A reference frame of symbol E has a bad FCS, and every stream holds E

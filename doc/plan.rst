@@ -429,8 +429,10 @@ released at s + i x 0.264 us. The stream therefore absorbs a lead of
 
 over the slowest stream. For the stream in slot 1 that is 2T - b - 0.26 us,
 which is one symbol for b up to 8.6 us. Streams that lead together take the
-first slots, so the later of them absorb less. In the worst case 15 streams lead together, and the 15th
-absorbs 2T - b - 3.96 us, which is one symbol for b up to 4.96 us.
+first slots, so the later of them absorb less. In the worst case all streams
+but one lead together. At 12 streams the 11th absorbs 2T - b - 2.90 us, which
+is one symbol for b up to 6.02 us (at 16 streams the 15th absorbs
+2T - b - 3.96 us, one symbol for b up to 4.96 us).
 
 .. list-table:: Largest lead absorbed, in us
    :header-rows: 1

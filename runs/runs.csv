@@ -5,3 +5,4 @@ macro_snap,working tree before a318a84,macro placement (stopped by the legality 
 place_a318a84,a318a84,detailed placement,+60.9 ps (core_clk SS),0 ps,-58.3 ps (core_clk FF before the tree),0.0985 (global placement),not run,18282 um2 cells + 10214 um2 macros
 ci_a318a84,a318a84,detailed placement and early sign-off (SIGNOFF PARTIAL),+60.9 ps (core_clk SS),0 ps,-58.3 ps (core_clk FF before the tree),0.0985 (global placement),not run,18282 um2 cells + 10214 um2 macros
 explore_cts_a318a84,a318a84,clock tree (stopped: RSZ-0060 in hold repair),-372 ps (res_valid SS after the tree),,-534 ps (cmd_data FF),,not run,
+synth_count,working tree before a318a84,quick flat mapping only (yosys and ABC at SS; 112005 cells at 16 streams and 103906 at 12),,,,,,16810 um2 cells at 16 streams / 15576 um2 at 12
