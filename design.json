@@ -136,7 +136,9 @@
       "+test=lane_stop",
       "+test=restart",
       "+test=bad_fcs",
-      "+test=commands"
+      "+test=commands",
+      "+test=buffer_full",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,6 +17,7 @@ import barbtail_model as model  # noqa: E402
 SCRIPT = "model/make_cases.py"
 VARIANTS = 3
 REFERENCE = 6
+SECOND_REFERENCE = 0
 WIDTH_CODES = {16: 0}
 
 # Streams: lane, eAxC ID, start, stride code, width, VLAN tag, sections per frame,
@@ -456,6 +457,7 @@ def write_cases(out, verbose=True):
     # Frames and halves
     frames = []
     results = {}
+    second_results = {}
     stage1 = {}
     for variant in range(VARIANTS):
         by_stream = {s: build_stream_frames(s, variant) for s in sorted(STREAMS)}
@@ -467,16 +469,20 @@ def write_cases(out, verbose=True):
             result = model.analyse(halves[stream], halves[REFERENCE])
             results[variant, stream] = result
             stage1[variant, stream] = result["stats"].largest_stage1
+            second = model.analyse(halves[stream], halves[SECOND_REFERENCE])
+            second_results[variant, stream] = second
+            stage1[variant, stream, SECOND_REFERENCE] = second["stats"].largest_stage1
 
     # Transform against a floating-point DFT
     spectra = [results[key]["spectrum"] for key in sorted(results)] + random_spectra(6)
     worst = check_transform(spectra)
 
     # Tracker steps must stay clear of the half-turn wrap, so that a few LSB of phase error never flips it
-    for stream in STREAMS:
-        for variant in range(VARIANTS):
-            step = model.wrap(results[(variant + 1) % VARIANTS, stream]["phase"] - results[variant, stream]["phase"], 16)
-            assert abs(step) < 30000, f"stream {stream} phase step {step}"
+    for outcome in (results, second_results):
+        for stream in STREAMS:
+            for variant in range(VARIANTS):
+                step = model.wrap(outcome[(variant + 1) % VARIANTS, stream]["phase"] - outcome[variant, stream]["phase"], 16)
+                assert abs(step) < 30000, f"stream {stream} phase step {step}"
 
     # A short tracker run, as the workload sees it (alpha_phase 3, alpha_delay 2)
     trackers = {s: model.Tracker(3, 2) for s in STREAMS}
@@ -510,6 +516,14 @@ def write_cases(out, verbose=True):
             record[3] = result["ties"] << 32 | stage1[variant, stream]
             expected += record
 
+    # The same records with stream 0 as the reference
+    for variant in range(VARIANTS):
+        for stream in range(16):
+            result = second_results[variant, stream]
+            record = model.record_words(stream, 0, 0, result, (0, 0, 0))
+            record[3] = result["ties"] << 32 | stage1[variant, stream, SECOND_REFERENCE]
+            expected += record
+
     config_words = [stream_config_word(STREAMS[s]) for s in range(16)]
     config_words += [STREAMS[s]["eaxc"] | s << 16 | 1 << 31 for _, _, s in lane_entries()]
     config_words += [REFERENCE]
@@ -519,7 +533,8 @@ def write_cases(out, verbose=True):
     write_hex(os.path.join(out, "frame_index.hex"), index_lines, 32,
               "one frame a line: fcs, eaxc, sections, lane, symbol offset, parts, part, variant, stream, length, address")
     write_hex(os.path.join(out, "expected.hex"), expected, 16,
-              "four words per variant and stream: record words 0 to 2 with tag, status and tracker zero, then ties and stage-1 peak")
+              "four words per variant and stream: record words 0 to 2 with tag, status and tracker zero, then ties and stage-1 peak, "
+              "first against the reference stream, then against stream 0")
     write_hex(os.path.join(out, "config.hex"), config_words, 16,
               "STREAM_CONFIG 0 to 15, EAXC_MAP 0x20 to 0x2f, reference stream")
 

@@ -33,6 +33,7 @@ module barbtail_dpa_tb;
   logic [511:0] trace_out_data;
   logic         trace_out_valid;
 
+  logic         test_mode = 1'b0;
   logic [15:0]  scan_out;
 
   barbtail_dpa dut (
@@ -80,7 +81,7 @@ module barbtail_dpa_tb;
     .trace_in_valid  (trace_in_valid),
     .trace_out_data  (trace_out_data),
     .trace_out_valid (trace_out_valid),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (16'd0),
     .scan_out        (scan_out)
@@ -105,6 +106,7 @@ module barbtail_dpa_tb;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    test_mode = (test_name == "scan_clock");
     load_cases();
     $display("bench: test %s, core period %0.3f ns", test_name, core_period_ns);
 
@@ -122,6 +124,8 @@ module barbtail_dpa_tb;
       "restart":     test_restart();
       "bad_fcs":     test_bad_fcs();
       "commands":    test_commands();
+      "buffer_full": test_buffer_full();
+      "scan_clock":  test_scan_clock();
       default:       check(1'b0, $sformatf("unknown test name %s", test_name));
     endcase
 

@@ -47,7 +47,7 @@
 
   logic [63:0]  case_words [FRAME_WORDS];
   logic [127:0] case_index [FRAME_SLOTS];
-  logic [63:0]  case_expected [4 * 16 * VARIANTS];
+  logic [63:0]  case_expected [2 * 4 * 16 * VARIANTS];
   logic [63:0]  case_config [33];
   logic [67:0]  case_commands [2048];
   int           frame_total;

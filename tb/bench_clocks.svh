@@ -5,12 +5,16 @@
   real lane_period_ns [4] = '{2.56, 2.56, 2.56, 2.56};
   real lane_phase_ns [4] = '{0.31, 1.17, 0.83, 2.05};
   bit  lane_clock_run [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  bit  core_clock_run = 1'b1;
+  bit  trace_clock_run = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.0;
     #(core_period_ns / 2.0);
     forever begin
+      if (!core_clk && !core_clock_run)
+        wait (core_clock_run);
       core_clk = ~core_clk;
       #(core_period_ns / 2.0);
     end
@@ -19,6 +23,8 @@
   initial begin
     #0.4;
     forever begin
+      if (!trace_clk && !trace_clock_run)
+        wait (trace_clock_run);
       trace_clk = ~trace_clk;
       #(trace_period_ns / 2.0);
     end
@@ -61,7 +67,18 @@
     join_none
   end
 
+  // In test mode every lane and the trace pipeline run on core_clk, so the bench drives them from it
+  wire trace_bench_clk = test_mode ? core_clk : trace_clk;
+
+  function automatic real trace_bench_period_ns();
+    return test_mode ? core_period_ns : trace_period_ns;
+  endfunction
+
   task automatic lane_negedge(int lane);
+    if (test_mode) begin
+      @(negedge core_clk);
+      return;
+    end
     case (lane)
       0: @(negedge lane0_clk);
       1: @(negedge lane1_clk);

@@ -137,6 +137,8 @@
     check_quiet(expected_error[stream][tag] != ERROR_ALWAYS,
                 $sformatf("%s: status good where an errored half was expected", name));
     base = 4 * (16 * variant + stream);
+    if (reference_stream != int'(case_config[32][3:0]))
+      base += 4 * 16 * VARIANTS;
     check_quiet(words[0][23:16] == case_expected[base][23:16] && words[0][8:0] == case_expected[base][8:0],
                 $sformatf("%s: bin %0d frac %0d, model bin %0d frac %0d", name, words[0][23:16],
                           $signed(words[0][8:0]), case_expected[base][23:16], $signed(case_expected[base][8:0])));

@@ -102,6 +102,13 @@
       logic [63:0] data;
       for (int i = 0; i < 8; i++)
         data[63 - 8 * i -: 8] = (8 * word + i < length) ? bytes[8 * word + i] : 8'h00;
+
+      // On core_clk a word every third cycle keeps the lane near its own rate
+      if (test_mode && word > 0)
+        repeat (2) begin
+          lane_negedge(lane);
+          lane_valid[lane] = 1'b0;
+        end
       lane_negedge(lane);
       lane_data[lane] = data;
       lane_valid[lane] = 1'b1;

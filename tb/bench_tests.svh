@@ -802,3 +802,162 @@
     expect_counters_zero(ADDR_STREAM_MISSED, num_streams, "STREAM_MISSED");
     report_trace();
   endtask
+
+  // Elastic buffers filled while core_clk is stopped, then a core reset inside a slot
+  localparam int BUFFER_WORDS = 64;
+  localparam int SHORT_FRAME_WORDS = 56;
+  localparam logic [63:0] FILLER_WORD = 64'hA5C3_5A3C_0F1E_2D4B;
+
+  function automatic int frame_words(int frame);
+    return (frame_length(frame) + 4 + 7) / 8;
+  endfunction
+
+  // First frame of symbol 0 on the lane that fits in the buffer with room to spare, or -1
+  function automatic int short_frame(int lane);
+    for (int stream = 0; stream < 16; stream++) begin
+      if (stream_lane[stream] != lane || !stream_enable_mask[stream])
+        continue;
+      for (int part = 0; part < stream_frame_count[stream][0]; part++)
+        if (frame_words(stream_frames[stream][0][part]) <= SHORT_FRAME_WORDS)
+          return stream_frames[stream][0][part];
+    end
+    return -1;
+  endfunction
+
+  // Words outside a frame are ignored by the parser, so they only take buffer room
+  task automatic fill_lane(int lane, int frame, int extra_words);
+    int stored;
+    stored = 0;
+    if (frame >= 0) begin
+      send_frame(lane, frame, symbol_linear(0));
+      stored = frame_words(frame);
+    end
+    repeat (BUFFER_WORDS - stored + extra_words) begin
+      lane_negedge(lane);
+      lane_data[lane] = FILLER_WORD ^ 64'(lane);
+      lane_valid[lane] = 1'b1;
+      lane_sop[lane] = 1'b0;
+      lane_eop[lane] = 1'b0;
+      lane_empty[lane] = 3'd0;
+    end
+    lane_negedge(lane);
+    lane_valid[lane] = 1'b0;
+    lane_data[lane] = 64'd0;
+  endtask
+
+  task automatic lane_symbol_rest(int lane, int held_frame);
+    for (int stream = 0; stream < 16; stream++) begin
+      if (stream_lane[stream] != lane || !stream_enable_mask[stream])
+        continue;
+      for (int part = 0; part < stream_frame_count[stream][0]; part++)
+        if (stream_frames[stream][0][part] != held_frame)
+          send_frame(lane, stream_frames[stream][0][part], symbol_linear(0));
+    end
+  endtask
+
+  task automatic test_buffer_full();
+    int held [4];
+    int extra [16];
+    int records_before;
+
+    watchdog_us = 60.0;
+    power_on_reset();
+    configure(all_streams, 3, 2, TIMEOUT_RESET);
+    record_check_quiet = 1'b1;
+    announce_symbol(0);
+    for (int lane = 0; lane < 4; lane++)
+      held[lane] = short_frame(lane);
+    for (int i = 0; i < 16; i++)
+      extra[i] = 0;
+    extra[0] = 6;
+    extra[1] = 3;
+    extra[2] = 9;
+    extra[3] = 12;
+
+    // Buffers fill with core_clk stopped
+    @(negedge core_clk);
+    core_clock_run = 1'b0;
+    #20;
+    fork
+      fill_lane(0, held[0], extra[0]);
+      fill_lane(1, held[1], extra[1]);
+      fill_lane(2, held[2], extra[2]);
+      fill_lane(3, held[3], extra[3]);
+    join
+    #20;
+    $display("[%0t] bench: buffers filled with core_clk stopped, held frames %0d %0d %0d %0d", $time, held[0],
+             held[1], held[2], held[3]);
+    core_clock_run = 1'b1;
+    core_cycles(100);
+    expect_counters(ADDR_LANE_DROPS, 4, extra, "LANE_DROPS after words met a full buffer");
+
+    // Held frames complete symbol 0 with the rest of its frames
+    fork
+      lane_symbol_rest(0, held[0]);
+      lane_symbol_rest(1, held[1]);
+      lane_symbol_rest(2, held[2]);
+      lane_symbol_rest(3, held[3]);
+    join
+    wait_symbol_results(0, SYMBOL_BOUND_CYCLES);
+    check_symbol_results(0, "buffer_full, frames held in full buffers");
+    check(records_errored == 0, $sformatf("buffer_full: no errored record (%0d)", records_errored));
+    expect_all_counters_zero("drops");
+    expect_counters(ADDR_LANE_DROPS, 4, extra, "LANE_DROPS once the lanes were silent");
+
+    // Core reset inside a slot of symbol 1, about half way through it
+    records_before = records_total;
+    send_symbol_all(1);
+    while (records_total == records_before)
+      @(negedge core_clk);
+    core_cycles(130);
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    $display("[%0t] bench: core reset inside a slot with %0d records received", $time, records_total);
+    core_cycles(10);
+    expect_counters_zero(ADDR_LANE_DROPS, 4, "LANE_DROPS after the core reset");
+
+    // Exact results after reconfiguration
+    clear_results();
+    configure(all_streams, 3, 2, TIMEOUT_RESET);
+    for (int symbol = 0; symbol < MAX_SYMBOLS; symbol++)
+      symbol_linear_table[symbol] = LINEAR_BASE + 20 + symbol;
+    records_total = 0;
+    records_errored = 0;
+    run_sustained(0, 2);
+    wait_symbol_results(1, SYMBOL_BOUND_CYCLES);
+    check_symbol_results(0, "after the core reset inside a slot");
+    check_symbol_results(1, "after the core reset inside a slot");
+    check(records_total == 2 * num_streams && records_errored == 0,
+          $sformatf("after the core reset: %0d records, %0d errored", records_total, records_errored));
+    expect_all_counters_zero();
+    report_trace();
+  endtask
+
+  // Test mode with scan_en low: lanes and trace run on core_clk, and stream 0 is the reference
+  localparam int SCAN_SYMBOLS = 3;
+
+  task automatic test_scan_clock();
+    watchdog_us = 60.0;
+    for (int lane = 0; lane < 4; lane++)
+      lane_clock_run[lane] = 1'b0;
+    trace_clock_run = 1'b0;
+    reference_stream = 0;
+    power_on_reset();
+    configure(all_streams, 3, 2, TIMEOUT_RESET);
+    record_check_quiet = 1'b1;
+
+    run_sustained(0, SCAN_SYMBOLS);
+    wait_symbol_results(SCAN_SYMBOLS - 1, SYMBOL_BOUND_CYCLES);
+    for (int symbol = 0; symbol < SCAN_SYMBOLS; symbol++)
+      check_symbol_results(symbol, "scan_clock");
+    check(records_total == num_streams * SCAN_SYMBOLS && records_errored == 0,
+          $sformatf("scan_clock: %0d records against stream 0, %0d errored", records_total, records_errored));
+    check(lane0_clk === 1'b0 && lane1_clk === 1'b0 && lane2_clk === 1'b0 && lane3_clk === 1'b0
+          && trace_clk === 1'b0, "lane and trace clocks stayed stopped");
+    expect_all_counters_zero();
+    report_trace();
+  endtask

@@ -31,7 +31,7 @@
     trace_stage2_known = 1'b0;
     trace_edges_released = 0;
     forever begin
-      @(negedge trace_clk);
+      @(negedge trace_bench_clk);
       trace_in_valid = ($urandom_range(0, 99) < trace_valid_percent);
       if (trace_in_valid)
         trace_in_data = trace_pattern();
@@ -39,7 +39,7 @@
         trace_in_data = trace_pattern();
 
       // Inputs are stable from here to the edge
-      @(posedge trace_clk);
+      @(posedge trace_bench_clk);
       if (!trace_rst_n || trace_edges_released < 2) begin
         if (trace_rst_n)
           trace_edges_released++;
@@ -69,8 +69,8 @@
 
   initial begin
     forever begin
-      @(posedge trace_clk);
-      #(trace_period_ns / 4.0);
+      @(posedge trace_bench_clk);
+      #(trace_bench_period_ns() / 4.0);
       if (trace_out_valid !== trace_stage2_valid) begin
         trace_errors++;
         if (trace_errors <= 10)

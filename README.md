@@ -42,7 +42,7 @@ named in the Runs column (testbench).
 | Testbench mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 15 of 20 (75%) | `make mutants` on 8790e96 |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches | `make coverage` on 8790e96 |
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+Open items stand in `signoff/pending` with their figures (the sign-off command takes one pending list, so failing testbench runs are listed there too).
 The lane-latency goal is open against the sign-off command itself: the bound
 names the core read-data register, and the sign-off testbench may not look
 inside the design, so the lane-path unit testbench stands in. The instance
