@@ -75,7 +75,7 @@ ASAP7 kit as installed under `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | SystemVerilog, one module per file; `barbtail_dpa.sv` is the top |
 | `macros/` | behavioural models of the four kit macros |
 | `model/` | reference model and the generator of the testbench vectors |
-| `tb/` | top-level self-checking testbench and its pending list |
+| `tb/` | top-level self-checking testbench |
 | `tests/unit/` | unit testbenches of the RTL owners, `make unit` |
 | `tests/cases/` | generated testbench vectors |
 | `constraints/` | SDC for the `func` and `shift` modes |
