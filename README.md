@@ -39,7 +39,7 @@ named in the Runs column (testbench).
 | Clock insertion and skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
 | Static IR drop | 2% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
-| Testbench mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 15 of 20 (75%) | `make mutants` on 8790e96 |
+| Testbench mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 17 of 20 (85%) | `make mutants`, testbench of this commit |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches | `make coverage` on 8790e96 |
 
 Open items stand in `signoff/pending` with their figures (the sign-off command takes one pending list, so failing testbench runs are listed there too).
@@ -47,7 +47,7 @@ The lane-latency goal is open against the sign-off command itself: the bound
 names the core read-data register, and the sign-off testbench may not look
 inside the design, so the lane-path unit testbench stands in. The instance
 count is open because the block synthesizes to more than twice the planned
-size even at 12 streams (see `doc/plan.rst`, section Sizing).
+size even at 12 streams (see the plan, section Sizing).
 
 ## Test command
 
@@ -58,7 +58,9 @@ bash .ci/run
 It runs the unit testbenches, `signoff run --only lock,design,bench,mutants`,
 and, beside them, the flow through detailed placement, `signoff run --early`
 on the placed database and the floorplan check. It ends with a line
-`N passed, N failed`. It takes about 30 minutes on 15 cores.
+`N passed, N failed`. It takes about 22 minutes on 15 cores, most of it the
+flow (synthesis 4 minutes, global placement 6, detailed placement 3, early
+sign-off 2), above the 20 minutes aimed at.
 
 ## Tools
 
