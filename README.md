@@ -17,9 +17,10 @@ peak search purple, tracker red, command and registers light blue, trace
 pipeline yellow, unnamed combinational cells grey and macros hatched.
 
 **Status: not signed off.** The design is placed at the real clocks. Clock
-trees, routing, scan stitching and the full sign-off run are the next
-milestone. Figures below come from commit a318a84 (flow) and from the commit
-named in the Runs column (testbench).
+trees, routing, scan stitching and the full sign-off run come next, and RTL
+freeze has not been declared. Flow figures below come from commit a318a84,
+whose RTL the later commits change only in the phase tracker's errored
+records; testbench figures come from commit 2a85f28.
 
 ## Targets against results
 
@@ -39,7 +40,7 @@ named in the Runs column (testbench).
 | Clock insertion and skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
 | Static IR drop | 2% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
-| Testbench mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 17 of 20 (85%) | `make mutants`, testbench of this commit |
+| Testbench mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 17 of 20 (85%) | `make mutants` on 2a85f28 |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches | `make coverage` on 8790e96 |
 
 Open items stand in `signoff/pending` with their figures (the sign-off command takes one pending list, so failing testbench runs are listed there too).
