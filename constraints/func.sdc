@@ -50,8 +50,10 @@ if {$::clock_tree_built} {
 # Functional operation: the test muxes pass each domain's own clock, and scan
 # flops and clock gates take their functional inputs.
 set_case_analysis 0 [get_ports test_mode]
-# Scan shift is off in functional operation.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional operation. The flow leaves it free (flow.sdc).
+if {![info exists ::scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Test muxes at the lane and trace clock roots
 # The timer's clock network ignores the case analysis above, so it would count every

@@ -7,9 +7,10 @@ export DESIGN_NICKNAME = barbtail_dpa
 export PLATFORM        = asap7
 
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
-export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/constraints/flow.sdc
 # The flow reads a copy of the SDC, so it is told where the shared parts are
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
 
 # Macros
 MACROS = fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64
@@ -58,9 +59,20 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 export POST_RESIZE_TCL    = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_place.tcl
 export SKIP_REPORT_METRICS ?= 1
+
+# Clock tree
+# Repair waits until the constraints are read again with the built tree (cts_repair.tcl).
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
+# Routing and the final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_rc.tcl

@@ -35,7 +35,7 @@ flow-elapsed:
 
 # Constraints changed after synthesis: read them again into the synthesized database
 flow-constraints:
-	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # Continuous integration: placement, early sign-off and the floorplan check
