@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-elapsed flow-constraints ci-place ci-early ci-floorplan ci-flow
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-elapsed flow-constraints ci-place ci-early ci-floorplan ci-flow
 
 # Stages, each restarting from the database of the one before
 flow-synth:
@@ -29,6 +29,16 @@ flow-floorplan: flow-synth
 
 flow-place: flow-floorplan
 	$(ORFS) place
+
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-route: flow-cts
+	$(ORFS) route
+
+# Fill, GDS and the final report
+flow-final: flow-route
+	$(ORFS) finish
 
 flow-elapsed:
 	$(ORFS) elapsed
