@@ -4,7 +4,7 @@ CONFIG := signoff/barbtail_dpa.toml
 CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: ci bench mutants coverage unit model cases signoff
+.PHONY: ci bench mutants coverage unit model cases signoff signoff-run
 
 # Sign-off command, a folder for each group of checks
 bench:
@@ -35,4 +35,14 @@ model:
 ci:
 	bash scripts/ci.sh
 
+# Full sign-off: the flow to GDS, every check of the sign-off command, then our
+# own scripts. It takes hours and runs outside continuous integration.
+signoff: flow-final
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory own-checks
+
+signoff-run:
+	signoff run $(CONFIG) --out build/signoff/full -j $(CORES)
+
 -include flow/flow.mk
+-include scripts/checks.mk

@@ -11,6 +11,7 @@ set findings [sta::redirect_string_end]
 
 set problems {}
 set unstitched 0
+set scan_enables 0
 set section ""
 foreach line [split $findings "\n"] {
     if {[regexp {^Warning: (.*)$} $line -> section]} {
@@ -18,6 +19,13 @@ foreach line [split $findings "\n"] {
     }
     set name [string trim $line]
     if {$name eq ""} {
+        continue
+    }
+    # The flow's constraints leave scan_en free on a false path (flow.sdc), so the
+    # scan enable pins of flops and clock gates are untimed here. Sign-off holds
+    # scan_en by case analysis in func and times it in shift.
+    if {[string match "*unconstrained endpoints*" $section] && [string match */SE $name]} {
+        incr scan_enables
         continue
     }
     if {[string match "*unconstrained endpoints*" $section] && [string match */SI $name]} {
@@ -43,7 +51,7 @@ foreach line [split [read $log] "\n"] {
 }
 close $log
 
-utl::info FLW 920 "Constraint check: $unstitched unstitched scan inputs left out."
+utl::info FLW 920 "Constraint check: $unstitched unstitched scan inputs and $scan_enables scan enable pins left out."
 if {[llength $problems]} {
     foreach problem [lrange $problems 0 19] {
         puts $problem
