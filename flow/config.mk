@@ -71,7 +71,9 @@ export SKIP_REPORT_METRICS ?= 1
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_macro_clocks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# SLVT clock buffers: on the placed design of a318a84 they took core insertion at SS
+# from 334-495 ps to 296-426 ps and hold buffers from 8,049 to 6,797 (LVT before).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and the final report
