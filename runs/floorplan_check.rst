@@ -32,4 +32,20 @@ utilization of 52.1%), in under a second each.
    * - spoiled copy
      - 112 failed, exit status 1
 
-The scan chains are not checked yet, because they are not stitched.
+
+Scan chains
+-----------
+
+Since commit b76cd5c the flow stitches the chains after global placement, and
+the check follows each chain from ``scan_in[i]`` to ``scan_out[i]`` through
+any buffers, checks its clock domain and its last flop, and counts the flops
+on all chains. On the placed database of that commit (run ``m2a``) it passed
+52 scan checks, with the longest chain at 1,891 flops.
+
+We then cut chain 7 at its 900th flop with ``tests/cases/spoil_scan_chain.tcl``
+(its scan input moved to ``scan_en``), in a copy in the build folder. The check
+failed with exit status 1::
+
+    FAIL scan/chain_7/linked: link after u_lane\[1\].u_parser.u_fcs.crc\[30\]$_DFFE_PP_ reaches 0 scan inputs and ports {}
+    FAIL scan/all_on_chains: 21581 of 23464 scan flops are on the chains
+    check_floorplan: 2 failed

@@ -326,14 +326,80 @@ foreach direction {in out} {
 
 # Scan replacement
 # Every flop is a scan flop on scan_en, except the reset synchronizers, which need
-# the asynchronous clear that no scan flop of the kit has.
+# the asynchronous clear that no scan flop of the kit has. Placement may buffer
+# scan_en and the chain links, so nets are followed through buffers.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc source_net {net} {
+    set key [$net getName]
+    if {[dict exists $::source_nets $key]} {
+        return [dict get $::source_nets $key]
+    }
+    set result [trace_source_net $net]
+    dict set ::source_nets $key $result
+    return $result
+}
+
+proc trace_source_net {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Loads reached from a net through buffers: scan inputs and ports
+proc scan_loads {net} {
+    set scan_inputs {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend scan_inputs $inst
+            }
+        }
+    }
+    return [list $scan_inputs $ports]
+}
+
+set source_nets [dict create]
 set plain {}
 set enable_faults 0
+set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
+        lappend scan_flops $inst
         set net [[$inst findITerm SE] getNet]
-        if {$net eq "NULL" || [$net getName] ne "scan_en"} {
+        if {$net eq "NULL" || [[source_net $net] getName] ne "scan_en"} {
             incr enable_faults
         }
     } elseif {[regexp {^(DFF|SDFL)} $master] && ![string match DFFASRHQN* $master]} {
@@ -342,7 +408,96 @@ foreach inst [$block getInsts] {
 }
 check scan/flops [expr {[llength $plain] == 0}] "[llength $plain] flops without scan, for example [lindex $plain 0]"
 check scan/enable [expr {$enable_faults == 0}] "$enable_faults scan flops without scan_en"
-puts "NOTE scan/chains: chain order and length are checked once the chains are stitched"
+
+# Clock domain of a flop, from the root net that its clock comes from
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set name [$net getName]
+        if {[regexp {^u_lane\\?\[([0-3])\\?\]\.lane_clock$} $name -> lane]} {
+            return lane$lane
+        }
+        if {$name eq "trace_clock"} {
+            return trace
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "core_clk"} {
+                return core
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Chains
+# Sixteen chains, each from scan_in[i] to scan_out[i] inside one clock domain:
+# 0 to 3 the lanes, 4 the trace pipeline, 5 to 15 the core. A chain may not end on a
+# synchronizer's first stage.
+set unstitched 0
+foreach inst $scan_flops {
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+        incr unstitched
+    }
+}
+if {$unstitched == [llength $scan_flops]} {
+    puts "NOTE scan/chains: no chain is stitched yet in this database"
+} else {
+    check scan/stitched [expr {$unstitched == 0}] "$unstitched scan flops have no scan input"
+    set expected [concat lane0 lane1 lane2 lane3 trace [lrepeat 11 core]]
+    set on_chain 0
+    set longest 0
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        lassign [scan_loads [$bterm getNet]] next ports
+        set length 0
+        set domains {}
+        set last ""
+        set fault ""
+        while {$fault eq ""} {
+            if {[llength $next] == 0 && $ports eq [list "scan_out\[$chain\]"]} {
+                break
+            }
+            if {[llength $next] != 1 || [llength $ports] != 0} {
+                set fault "link after [expr {$last eq "" ? "scan_in" : [$last getName]}] reaches [llength $next] scan inputs and ports {$ports}"
+                break
+            }
+            set last [lindex $next 0]
+            incr length
+            if {$length > [llength $scan_flops]} {
+                set fault "loop"
+                break
+            }
+            dict set domains [clock_domain $last] 1
+            lassign [scan_loads [[$last findITerm QN] getNet]] next ports
+        }
+        check scan/chain_$chain/linked [expr {$fault eq ""}] $fault
+        if {$fault ne ""} {
+            continue
+        }
+        set domain_list [dict keys $domains]
+        check scan/chain_$chain/domain [expr {$domain_list eq [list [lindex $expected $chain]]}] \
+            "flops from domains {$domain_list}, expected [lindex $expected $chain]"
+        check scan/chain_$chain/end [expr {![string match *stage1_q* [$last getName]]}] \
+            "ends on synchronizer stage [$last getName]"
+        incr on_chain $length
+        set longest [expr {max($longest, $length)}]
+    }
+    check scan/all_on_chains [expr {$on_chain == [llength $scan_flops]}] \
+        "$on_chain of [llength $scan_flops] scan flops are on the chains"
+    puts "FIGURE scan/longest_chain $longest flops"
+}
 
 dict for {group count} $passes {
     puts "PASS $group: $count checks"
