@@ -340,6 +340,36 @@ module result_tx_tb;
         settle_results();
         if (results_seen < 3) fail("records lost behind a held port");
 
+        // A 3,000-cycle stall with a record every 264 cycles: two records wait, the rest are dropped
+        // and counted, and every reply word still leaves in order once the port is free
+        $display("step: long stall");
+        drop_pulses = 0;
+        results_dropped = 0;
+        seen = results_seen;
+        result_rate = -1;
+        ready_mode = 3;
+        queue_reply(3);
+        queue_reply(1);
+        for (int cycle = 0; cycle < 3000; cycle++) begin
+            if (cycle % 264 == 100) begin
+                make_result();
+                result_valid = 1'b1;
+            end else begin
+                result_valid = 1'b0;
+            end
+            @(negedge clk);
+        end
+        result_valid = 1'b0;
+        if (drop_pulses != 9) fail($sformatf("%0d records dropped in the stall, expected 9", drop_pulses));
+        ready_mode = 0;
+        result_rate = 0;
+        wait_quiet();
+        if (results_seen - seen != 2) fail($sformatf("%0d records after the stall, expected 2", results_seen - seen));
+        if (reply_source.size() != 0 || reply_sink.size() != 0) fail("reply words lost in the stall");
+        record_queue.delete();
+        drop_pulses = 0;
+        results_dropped = 0;
+
         // Random traffic in every ready pattern
         for (int mode = 0; mode < 3; mode++) begin
             $display("step: random, ready mode %0d", mode);
