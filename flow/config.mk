@@ -77,4 +77,5 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and the final report
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_rc.tcl
