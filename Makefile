@@ -38,8 +38,10 @@ ci:
 # Full sign-off: the flow to GDS, every check of the sign-off command, then our
 # own scripts. It takes hours and runs outside continuous integration.
 signoff: flow-final
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory own-checks
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-run || failed=1; \
+	$(MAKE) --no-print-directory -k checks || failed=1; \
+	exit $$failed
 
 signoff-run:
 	signoff run $(CONFIG) --out build/signoff/full -j $(CORES)

@@ -1,0 +1,92 @@
+# Project checks beside the sign-off command, reports under build/checks
+CHECK_RESULTS      ?= build/flow/results/asap7/barbtail_dpa/base
+CHECK_DB           ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_NETLIST      ?= $(CHECK_RESULTS)/6_final.v
+CHECK_SPEF_SS      ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_SPEF_FF      ?= $(CHECK_SPEF_SS)
+CHECK_PARASITICS   ?= spef
+CHECK_CLOCKS       ?= propagated
+CHECK_SYNTH_DB     ?= $(CHECK_RESULTS)/1_synth.odb
+CHECK_FLOORPLAN_DB ?= $(CHECK_RESULTS)/2_floorplan.odb
+CHECKS_OUT         ?= build/checks
+
+# Inputs of the failing cases
+CHECK_BAD_CLOCK_DB ?= $(CHECK_RESULTS)/3_place.odb
+CHECK_BAD_RESET    ?= core_rst_n
+CHECK_BAD_SCAN     ?= cut
+
+# Liberty of each corner as the flow reads it, asked of the flow once per make run
+CHECK_FLOW_PRINT = $(MAKE) --no-print-directory -s -C /opt/orfs/flow DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(CHECKS_OUT)/flow
+CHECK_LIBS_SS = $(eval CHECK_LIBS_SS := $(shell $(CHECK_FLOW_PRINT) print-WC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+	| sed 's/^[A-Z_]*: //'))$(CHECK_LIBS_SS)
+CHECK_LIBS_FF = $(eval CHECK_LIBS_FF := $(shell $(CHECK_FLOW_PRINT) print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+	| sed 's/^[A-Z_]*: //'))$(CHECK_LIBS_FF)
+
+# One OpenROAD session: full log to a file, the script's own lines to the terminal.
+# A miss is remembered in "failed", so that both corners are always reported.
+check_session = { $(1) openroad -no_splash -exit $(2) > $(3) 2>&1 || { failed=1; echo "$(2) failed (log $(3))"; }; \
+	grep -E "^($(4))" $(3); }
+
+.PHONY: checks check-reset-x check-gray check-utilization check-vt check-clocks check-scan
+.PHONY: check-reset-x-bad check-gray-bad check-utilization-bad check-vt-bad check-clocks-bad check-scan-bad
+
+checks: check-reset-x check-gray check-utilization check-vt check-clocks check-scan
+
+check-reset-x:
+	scripts/reset_x_check.sh --out $(CHECKS_OUT)/reset_x
+
+check-gray:
+	@mkdir -p $(CHECKS_OUT); failed=0; \
+	$(call check_session,CHECK_DB=$(CHECK_DB) CHECK_LIBS="$(CHECK_LIBS_SS)" CHECK_CORNER=SS \
+	    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_SPEF=$(CHECK_SPEF_SS) \
+	    GRAY_REPORT=$(CHECKS_OUT)/gray_ss.txt $(GRAY_LIMITS),scripts/gray_report.tcl,$(CHECKS_OUT)/gray_ss.log,gray|GRAY); \
+	$(call check_session,CHECK_DB=$(CHECK_DB) CHECK_LIBS="$(CHECK_LIBS_FF)" CHECK_CORNER=FF \
+	    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_SPEF=$(CHECK_SPEF_FF) \
+	    GRAY_REPORT=$(CHECKS_OUT)/gray_ff.txt $(GRAY_LIMITS),scripts/gray_report.tcl,$(CHECKS_OUT)/gray_ff.log,gray|GRAY); \
+	exit $$failed
+
+check-utilization:
+	@mkdir -p $(CHECKS_OUT); failed=0; \
+	$(call check_session,CHECK_SYNTH_DB=$(CHECK_SYNTH_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) \
+	    CHECK_FINAL_DB=$(CHECK_DB) $(UTILIZATION_LIMITS),scripts/utilization.tcl,$(CHECKS_OUT)/utilization.log,utilization|UTILIZATION); \
+	exit $$failed
+
+check-vt:
+	@mkdir -p $(CHECKS_OUT); failed=0; \
+	$(call check_session,CHECK_DB=$(CHECK_DB) $(VT_LIMITS),scripts/vt_share.tcl,$(CHECKS_OUT)/vt_share.log,vt|VT); \
+	exit $$failed
+
+check-clocks:
+	@mkdir -p $(CHECKS_OUT); failed=0; \
+	$(call check_session,CHECK_DB=$(CHECK_DB) CHECK_LIBS="$(CHECK_LIBS_SS)" CHECK_CORNER=SS \
+	    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_SPEF=$(CHECK_SPEF_SS),scripts/clock_report.tcl,$(CHECKS_OUT)/clocks_ss.log,clocks|CLOCKS); \
+	$(call check_session,CHECK_DB=$(CHECK_DB) CHECK_LIBS="$(CHECK_LIBS_FF)" CHECK_CORNER=FF \
+	    CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_SPEF=$(CHECK_SPEF_FF),scripts/clock_report.tcl,$(CHECKS_OUT)/clocks_ff.log,clocks|CLOCKS); \
+	exit $$failed
+
+check-scan:
+	@SCAN_LIBS="$(CHECK_LIBS_SS)" scripts/scan_shift.sh --netlist $(CHECK_NETLIST) --out $(CHECKS_OUT)/scan_shift $(SCAN_OPTIONS)
+
+# Failing cases, each expected to stop with a miss
+check-reset-x-bad:
+	scripts/reset_x_check.sh --out $(CHECKS_OUT)/reset_x_bad --skip-reset $(CHECK_BAD_RESET)
+
+check-gray-bad:
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-gray CHECKS_OUT=$(CHECKS_OUT)/gray_bad \
+	    GRAY_LIMITS="GRAY_MAX_DELAY_PS=50 GRAY_MAX_SPREAD_PS=1"
+
+check-utilization-bad:
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-utilization CHECKS_OUT=$(CHECKS_OUT)/utilization_bad \
+	    UTILIZATION_LIMITS="UTILIZATION_TARGET=60"
+
+check-vt-bad:
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-vt CHECKS_OUT=$(CHECKS_OUT)/vt_bad VT_LIMITS="VT_MAX_SLVT_PERCENT=1"
+
+check-clocks-bad:
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-clocks CHECKS_OUT=$(CHECKS_OUT)/clocks_bad \
+	    CHECK_DB=$(CHECK_BAD_CLOCK_DB) CHECK_PARASITICS=placement
+
+check-scan-bad:
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-scan CHECKS_OUT=$(CHECKS_OUT)/scan_bad \
+	    SCAN_OPTIONS="--break $(CHECK_BAD_SCAN)"
