@@ -2,11 +2,15 @@
 set block [ord::get_db_block]
 
 # Macro clock pins onto the register tree
-# Each pin joins the leaf net of the nearest register that shared its root net.
+# Each pin gets a copy of the leaf buffer of the nearest register that shared its
+# root net, driven from the same net as that leaf buffer and placed at the pin. The
+# macro then sees the registers' arrival. Hanging the pin on the leaf net itself
+# (the first try, run m2a) loaded the leaf with the macro's clock pin and made its
+# registers 58 ps late, which left hold misses that repair could not fix.
+set macro_clock_count 0
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin root_name registers
     set inst [$block findInst $inst_name]
-    set box [$inst getBBox]
     set pin_box [[$inst findITerm $pin] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -22,9 +26,27 @@ foreach entry $::macro_clock_pins {
         }
     }
     set leaf [[$nearest findITerm CLK] getNet]
-    [$inst findITerm $pin] connect $leaf
-    utl::info FLW 942 "Clock tree: $inst_name/$pin on [$leaf getName] with [$nearest getName]."
+    set leaf_buffer ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        utl::error FLW 943 "Clock tree: the leaf net [$leaf getName] of [$nearest getName] has no buffer."
+    }
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "macro_clock_buffer_$macro_clock_count"]
+    set net [odb::dbNet_create $block "macro_clock_$macro_clock_count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm $pin] connect $net
+    $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 942 "Clock tree: $inst_name/$pin from a copy of [$leaf_buffer getName] ([$nearest getName])."
+    incr macro_clock_count
 }
+global_connect
 
 # Constraints again, now with propagated clocks
 # Port delays count from the mean clock arrival at the port registers, which only
