@@ -7,8 +7,8 @@ through it. Each row gives a fault with the case that shows it, its
 severity, what the plan now says (or why it stays), and the testbench run or
 ``make signoff`` script that covers it. Rows 1 to 11 are the review of the
 plan. Rows 12 to 17 were raised by the decisions that fixed the lane
-handshake and the symbol handling afterwards. Testbench runs are named by
-their plusargs.
+handshake and the symbol handling afterwards. Rows from 18 on come from a
+second review of the plan. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,69 @@ their plusargs.
        enabled stream counts as missed, the halves of E are released and E
        becomes E+1.
      - ``+test=bad_fcs`` with the bad frame on the reference
+   * - 18
+     - Peak phase jumps when the peak changes bin
+     - Flat comb, constant phase, delay 10.5 bins. The transform adds 255/256
+       of half a turn per bin, so bins 10 and 11 are equally strong and read
+       phases 0.996 half-turns apart. Noise picks either bin from symbol to
+       symbol, and 0.7 degrees of it takes the step past half a turn, so the
+       unwrapped phase slips by whole turns while the true phase is constant.
+     - serious
+     - The phase is referred to the comb's centre. The CORDIC starts from
+       -32640 x m (m the signed peak bin), which gives the same phase for
+       either bin. Referring it to comb position 0 with the interpolated
+       delay was not taken, because the parabolic fit is off by up to 0.24
+       bin on a flat comb (42 degrees of phase). Near a delay of 128 bins the
+       phase steps by half a turn with the delay's own wrap.
+     - Phase-tracker unit testbench (``make unit``): twelve symbols at 10.5
+       bins whose peak alternates between bins 10 and 11, unwrapped phase
+       within 2,000 LSB. ``+test=review_half_bin``
+   * - 19
+     - Lane reset reaches running core logic between edges
+     - ``lane0_rst_n`` falls just before a core edge. The drain's reset
+       synchroniser clears at once, its output reaches the drain flops'
+       synchronous reset inside their setup window, and ``word_valid`` can
+       go metastable into a parser that is not being reset.
+     - serious
+     - Each side resets its logic from two flops after its reset
+       synchroniser, so the assertion arrives on a clock edge. Because both
+       sides now see a reset late, the lane holds its write pointer until
+       after the drain has disarmed, and ``lane_ready`` comes from a second
+       synchroniser that rises one lane edge after the lane logic has been
+       reset. The lane path's latency is unchanged.
+     - Lane-path unit testbench, which fails when either side's logic reset
+       changes between its own clock edges, with lane resets just before a
+       lane edge, just before a core edge and with the lane clock stopped.
+       ``+test=review_lane_reset_live``. Metastability itself is not simulated
+   * - 20
+     - Later slots lose sections at one symbol of lead
+     - NUM_STREAMS = 12, b = 8.6 us, and eleven streams on three lanes lead
+       the fourth lane by T. They take slots 1 to 11, and the stream in slot
+       i gets its first sections of E+2 0.32 us after the last stream
+       completes E, while its half is released only after i x 0.264 us. The
+       streams in slots 2 to 11 receive up to 39 entries each in that time,
+       those sections are overruns, and E+2 never completes on them.
+     - serious
+     - Open. The plan (section Spill memory) gives the fix: two spill banks,
+       one ``fakeram_256x64`` for each lane pair, with 32 tagged blocks of 8
+       entries, that hold early sections of E+2 until the half is released
+       and then copy them in. The worst case at 12 streams needs 24 to 32
+       blocks for b up to T. Not built yet, and the RTL still counts these
+       sections as overruns.
+     - ``+test=review_skew_slots``: eleven streams lead by T with b = 8.6 us,
+       and no overrun may be counted. Expected to fail until the spill memory is built
+   * - 21
+     - A time-out start loses the symbols after it
+     - One stream misses symbol E, sections are spread over 6 us, and
+       ``TIMEOUT`` has its reset value (2T). E starts on the time-out just as
+       the other streams send E+2, so E+2 is dropped as overruns in the later
+       slots, needs the time-out as well, and every stream loses about three
+       more symbols before the scheduler recovers.
+     - serious
+     - Open, with the same spill memory as row 20. With it, ``TIMEOUT`` set to
+       T + b makes a time-out start equal to a one-symbol lead. Without it, a
+       time-out start is harmless only when the time-out is at most
+       2T - ``NUM_STREAMS`` x 0.264 us.
+     - ``+test=review_timeout_start``: sections spread over 6 us, the reset
+       ``TIMEOUT``, one stream misses one symbol, and every later symbol must
+       have a record for every stream. Expected to fail until the spill memory is built

@@ -658,7 +658,8 @@ Every slot of the analysis produces one four-word record, in slot order.
        reference)
    * -
      - [47:32]
-     - phase, signed, in 2^-16 turn
+     - phase of the cross-spectrum at the comb's centre (position 127.5),
+       signed, in 2^-16 turn
    * -
      - [27:24]
      - magnitude exponent
@@ -707,7 +708,9 @@ Each reset port is asserted asynchronously and released through a two-flop
 synchroniser in its own domain. Inside the domain the reset acts on the clock
 edges, so a reset pulse of any width resets the domain fully even while its
 clock is stopped. The synchroniser holds the domain in reset for two edges
-after the clock returns.
+after the clock returns. Both sides of a lane's elastic buffer take the lane
+reset and the core reset through two further flops, so there a reset starts
+and ends two or three edges later, as the lane rows below give.
 
 .. list-table::
    :header-rows: 1
@@ -717,23 +720,29 @@ after the clock returns.
      - During the reset
      - After release
    * - ``laneN_rst_n``
-     - Lane N drops every word without counting. Its elastic buffer empties
+     - Words offered at the first two lane edges after assertion (three
+       when the assertion falls close to an edge) can still enter the
+       elastic buffer, and may or may not reach the parser. From then on
+       lane N drops every word without counting. Its elastic buffer empties
        on both sides, and a frame in progress in its parser ends bad, so the
        half it touched becomes ERRORED (not counted as a format error).
-       ``LANE_DROPS[N]`` is 0. Other lanes, the core, the command and result
-       streams and the trace bus go on.
-     - Words in the first two lane cycles are dropped without counting. From
-       the third, words are dropped and counted until the start-up handshake
-       completes, which takes at most 8 lane cycles from the release at
-       nominal clocks. Later words are accepted.
+       ``LANE_DROPS[N]`` is 0 from the fifth core edge after assertion at
+       the latest. Other lanes, the core, the command and result streams and
+       the trace bus go on.
+     - Words at the first four lane edges after release are dropped without
+       counting. From the fifth, words are dropped and counted until the
+       start-up handshake completes, and every word from the seventh edge on
+       is accepted at nominal clocks. If the lane clock was stopped, the
+       edges count from its return.
    * - ``core_rst_n``
      - ``cmd_ready`` and ``res_valid`` are low from the first core edge after
        assertion, and a word offered at that edge is lost. Registers return
        to their reset values, so analysis is disabled. Buffers, trackers,
        counters and the result queue are emptied, and a result packet in
        progress is cut off without ``res_last``. Every lane also drops words
-       without counting and its elastic buffer empties. The trace bus goes
-       on.
+       without counting and its elastic buffer empties (words at the first
+       two or three lane edges can still enter a buffer, but are never
+       delivered). The trace bus goes on.
      - ``cmd_ready`` rises within four core edges, and the first word taken
        is a header. Each lane takes words again after its handshake, as for
        a lane reset.

@@ -371,6 +371,12 @@ each.
 A half is released (made FREE) when the slot that read it ends. The
 reference's half is released when slot 1 ends.
 
+No slot runs without a complete, good reference half, whether the symbol
+starts normally or on the time-out. ``ref_store`` is therefore always written
+by slot 1 of the symbol that reads it, and a damaged or missing reference
+costs one symbol on every stream (counted in ``STREAM_MISSED``) but never
+produces a record against the wrong reference or moves a tracker.
+
 Time-out
 --------
 
@@ -398,6 +404,12 @@ When the timer expires before every enabled stream holds E:
 If the last stream comes to hold E in the cycle in which the timer expires,
 the symbol starts as complete and nothing is counted as missed.
 
+The timer does not run until something arrives after E was last set. A pause
+on every lane between symbols, however long, therefore neither moves E nor
+counts a missed symbol, and the first section after the pause is either
+accepted or, being late, starts the timer that resynchronises the scheduler
+(see below).
+
 Resynchronisation
 -----------------
 
@@ -405,7 +417,14 @@ The move to L+1 is what brings the scheduler back after a source restarts its
 symbol count or a symbol is lost. Take a stream that sends 41, then 0, 1, 2
 while E is 42. Every section is late, the first late one starts the timer,
 and at its expiry L is 1 or 2, so E becomes 2 or 3 and that symbol is
-received whole.
+received whole. A pause works the same way. With E = 42 and every lane
+silent for 14 symbols, traffic resumes with 56. Its sections and those of 57
+are late, the expiry comes about 2T after the first of them, and E becomes 58
+or 59. Symbols 56 and 57, and 58 if it had begun, are counted as late and
+every stream as missed once. The first symbol after analysis is enabled
+follows the same rules. If the first good frame belongs to a symbol whose
+earlier sections passed before the enable, that symbol never completes, and
+the time-out moves E on, at the cost of up to three symbols once.
 
 Two simpler rules fail. Moving to L itself chooses a symbol whose earlier
 sections were already dropped as late, which never completes, so the
@@ -462,6 +481,120 @@ A section that arrives earlier than this finds the half occupied and is
 counted as an overrun. Reading the reference from its own buffer in every
 slot would hold its half for the whole 4.22 us of analysis and absorb only
 2T - b - 4.22 us.
+
+A symbol started on the time-out meets the same limit from the other side.
+The timer starts at E's first commit, so at the reset value of 2T the slots
+begin just as the streams that were on time send their first sections of
+E+2. A stream in slot i then loses the sections of E+2 that arrive in the
+first i x 0.264 us, E+2 no longer completes and needs the time-out too, and
+the sections of E+4 meet the same fate or arrive late. With sections spread
+over 6 us and one stream missing one symbol, every stream loses about the
+next three symbols before the scheduler has resynchronised. A time-out start
+is harmless only when the time-out (16 x ``TIMEOUT`` cycles) is at most
+2T - ``NUM_STREAMS`` x 0.264 us, which is 14.67 us at 12 streams. It must
+also exceed T + b to let a stream lag by one symbol, so both hold only for b
+up to 5.75 us.
+
+The specification asks for one symbol of skew to be absorbed with no section
+lost, for any b up to T. As built, that holds in every slot only for b up to
+6.02 us at 12 streams. The spill memory below closes the gap and is not yet
+in the RTL.
+
+Spill memory
+------------
+
+The early sections of E+2 have to wait somewhere while the half they belong
+to is still being analysed. We keep them in spill memory behind the router
+and copy them into the stream buffer once the half has been released.
+
+We size it for the following arrival model. Every stream's comb subcarriers
+of one symbol arrive in sections spread evenly over b (b at most T), in
+ascending comb order, and every stream but one leads the last by one symbol,
+so the leaders take slots 1 to ``NUM_STREAMS`` - 1. The leader in slot i then
+receives 128 x (i x 0.264 us - (T - b)) / b entries of E+2 before its half is
+released, and they are copied about 0.1 us after the release. The most that
+waits at one time is the sum over the leaders not yet released.
+
+.. list-table:: Early entries of E+2 at one symbol of lead
+   :header-rows: 1
+
+   * - Streams, b
+     - Last leader (entries)
+     - All leaders, peak (entries)
+     - 8-entry blocks, peak (runs aligned, not aligned)
+   * - 12, 7.0 us
+     - 18
+     - 31
+     - 6, 10
+   * - 12, 8.6 us
+     - 39
+     - 122
+     - 21, 28
+   * - 12, 8.92 us
+     - 42
+     - 145
+     - 24, 32
+   * - 16, 8.0 us
+     - 49
+     - 175
+     - 28, 35
+   * - 16, 8.6 us
+     - 54
+     - 225
+     - 35, 42
+
+At the peak at most eight leaders still wait, because the earlier slots have
+been released by then, so all of it may come from two lanes. The write rate
+decides how the memory is shared. A lane delivers at most 0.47 entries per
+cycle (stride 1 at 13 bits on the fastest lane), so four lanes may need 1.88
+spill writes per cycle, which no single-port macro takes. We therefore use
+two banks, one for lanes 0 and 1 and one for lanes 2 and 3. Each bank is a
+``fakeram_256x64`` behind ``ram_256x64``. The two lanes of a bank write on
+alternate cycles and the copy reads in the cycles left over. Two lanes carry
+at most eight streams, or 1,024 entries per symbol, so at least 7,896 of the
+8,920 cycles of a symbol are left for copying.
+
+A bank is organised as 32 blocks of 8 entries. Each block has a flop tag
+(valid, stream, entry address bits [6:3] and a written bit per entry), so any
+order of sections is handled and no address is stored in the macro. A spill
+write looks up the stream and block among the 32 tags and takes a free block
+on a miss. At 12 streams the worst case needs 24 blocks, or 32 when no
+stream's early run starts on a block boundary, so one bank holds one symbol
+of lead for every b up to T. At 16 streams a bank holds b up to 8.0 us with
+aligned runs, and more would need a second macro per bank.
+
+The rules are these.
+
+* A section tagged E+1 whose half is still kept for the symbol under
+  analysis goes to its lane's bank instead of being counted as an overrun.
+  Once a stream has entries in the bank, all its later sections of that tag
+  go there too, so a comb position received twice keeps its later value.
+* The commit of a frame that went to the bank is held in a record per stream
+  (tag, count, largest exponent, errored) and applied through the commit
+  port after the stream's last block has been copied.
+* The copy starts when the stream's half becomes FREE. It reads one entry on
+  a free bank cycle and writes it to the buffer on the next odd cycle that
+  the stream's lane does not use, then frees the block.
+* A section that needs a new block when none is free is an overrun, as
+  today, and the rest of its frame is dropped.
+* Entries and the held record of a stream are discarded when its tag leaves
+  the window {E, E+1}, when the stream is disabled and when analysis is
+  disabled.
+
+With the spill in place the time-out is best set to T + b (rounded up),
+because a symbol started on the time-out then leaves its on-time streams the
+same margin as a one-symbol lead. The reset value of 2T corresponds to b = T.
+
+The cost at 12 streams is two macros (1,404 um2, 4.0 mW in the drop
+estimate), about 1,100 tag flops with their lookup (about 400 um2 per bank
+when mapped at the slow corner) and the copy control, roughly 2,500 um2 in
+all. A third half for every stream would need 12 more macros (8,426 um2).
+Two ``fakeregfile_128x64`` would have the write rate but hold only 128
+entries each. Starting each stream's slot as soon as it and the reference
+hold E would help only when the reference leads, and in the worst case above
+the reference may be the stream that lags. The banks are planned as module ``spill_bank``, instances
+``g_spill[0].u_spill_bank`` and ``g_spill[1].u_spill_bank`` in the router, each
+with its memory as ``u_memory`` and the macro as ``u_macro``.
 
 Analysis arithmetic
 ===================
@@ -655,10 +788,39 @@ value (``peak_i``, ``peak_q``) and its compressed magnitude.
 Phase tracker
 -------------
 
-The phase of the peak is atan2(peak_q, peak_i) in units of 2^-16 turn as a
-16-bit signed number, computed by a vectoring CORDIC. It must lie within
-+-4 LSB, modulo 2^16, of round(atan2 / (2 pi) x 65536), which the model uses
-exactly. Half a turn therefore reads -32768, and a peak of (0, 0) reads 0.
+The reported phase is the phase of the cross-spectrum at the centre of the
+comb (position 127.5), taken from the peak bin. With the peak bin k as a
+signed number m (k - 256 for k of 128 or more), it is
+
+::
+
+   phase = round(atan2(peak_q, peak_i) / (2 pi) x 65536) - 32640 x m    (modulo 2^16)
+
+in units of 2^-16 turn as a 16-bit signed number. The atan2 part is computed
+by a vectoring CORDIC and must lie within +-4 LSB, modulo 2^16, of the
+rounded value, which the model uses exactly. Half a turn therefore reads
+-32768, and a peak of (0, 0) in bin 0 reads 0. The CORDIC starts from the
+correction, so it costs no cycle.
+
+The correction is there because the transform adds a linear phase across the
+bins. A stream with phase p at comb position 0 and a delay of tau bins gives
+bin m the phase p + 255/512 x (m - tau) turn, so two neighbouring bins of one
+peak differ by almost half a turn. At a delay of 10.5 bins, for example, bins
+10 and 11 are equally strong and, with p = 0.2 turn, read -3213 and 29427.
+Noise picks either bin from one symbol to the next, a step of 32640 LSB, and
+a little noise takes that step past half a turn, so the unwrapped phase
+would slip by whole turns while the true phase stands still. Removing
+32640 x m leaves p - 255/512 x tau turn for either bin (-1933 in the example),
+which does not depend on which bin won.
+
+We do not refer the phase to comb position 0 with the interpolated delay
+instead. The parabolic fit of the magnitude is off by up to 0.24 bin on a
+flat comb (at 0.35 bin from a bin centre), which would put up to 42 degrees
+of error into the phase. The centre phase needs no interpolated value, and
+the host can still move it to any comb position with its own delay
+estimate. Note that the reported delay wraps from +128 to -128 bins, and the
+centre phase steps by half a turn with it, so the phase is continuous only
+for delays that stay clear of 128 bins.
 
 Each stream keeps a valid flag, the last phase p (16 bits), the unwrapped
 phase u (32 bits), the filtered phase f (32 bits) and the filtered delay fd
@@ -680,7 +842,29 @@ errored result leaves the state as it is. The record carries the state after
 the update.
 
 For example, p = 32000 followed by p_new = -32000 gives d = 1536, so u grows
-by 1536 as the phase crosses half a turn.
+by 1536 as the phase crosses half a turn. A constant delay and phase give a
+constant u whichever of two equal bins wins, which the phase-tracker unit
+testbench checks over twelve symbols at a delay of 10.5 bins.
+
+Result queue
+============
+
+``result_tx`` keeps two four-word record slots, and command replies wait in
+the decoder's own four-word queue. At a packet boundary a waiting reply goes
+before a waiting record. The analysis never waits for the result stream,
+because the lanes cannot be held back and every stall upstream of the
+transform would only turn into overruns at the stream buffers. A record that
+finds both slots in use is therefore dropped whole and counted, as the
+interface specification gives in its section Queue and back-pressure.
+Replies are never dropped. A packet's reply is queued before ``cmd_ready``
+rises again, so back-pressure on the result stream stops the command stream
+instead.
+
+For example, with ``res_ready`` low for 3,000 cycles during analysis, 11 or
+12 slots end. Two records wait in the slots and the others are counted in
+``RESULTS_DROPPED``. The trackers are updated for every slot whether its
+record is kept or not, so the next record of a stream carries its current
+state.
 
 Clocks, modes and resets
 ========================
@@ -745,9 +929,19 @@ only flops with an asynchronous reset, because ASAP7 has no scan flop with
 one. Every other flop has a synchronous reset from its domain's synchroniser.
 
 An elastic buffer spans two domains, so both of its sides take both resets:
-the lane side is reset by ``laneN_rst_n & core_rst_n`` and the drain by
-``core_rst_n & laneN_rst_n``, each through its own ``reset_sync``. A reset
-of either side therefore empties the buffer on both sides.
+the lane side through a ``reset_sync`` on ``laneN_rst_n & core_rst_n`` and
+the drain through one on ``core_rst_n & laneN_rst_n``. A reset of either side
+therefore empties the buffer on both sides.
+
+The other side's reset must not reach logic that is running. A
+``reset_sync`` clears between clock edges, so without more care a lane reset
+would reach the drain's flops at any point of the core cycle. Those flops
+feed the parser, which is not being reset, and a metastable ``word_valid``
+could leave it in an illegal state. Each side therefore passes its
+synchroniser's output through two more flops (a ``sync_cell``) and resets its
+logic from them alone, so the assertion also arrives on a clock edge, two or
+three edges late. No stage of the lane path passes through these flops, and
+the latency (section Lane latency) is unchanged.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -779,10 +973,14 @@ cannot be trusted after the core reset ends. The core side waits for a lane to
 show that it has clocked its own reset out, and the lane side waits for the
 core to show that it has cleared its read pointer.
 
-* ``lane_ready`` is the output of the lane-side reset synchroniser. It falls
-  as soon as either reset asserts, even with no lane clock, and rises two
-  lane edges after both are released, by which time the lane logic has
-  applied its reset.
+* ``lane_ready`` is the output of a second ``reset_sync`` in the lane
+  domain, which the lane-side synchroniser clears. It falls as soon as either
+  reset asserts, even with no lane clock, and rises four lane edges after
+  both are released. The lane logic is reset at the third and fourth of
+  those edges, so its write pointer is 0 one edge before ``lane_ready``
+  rises. This also holds when the lane clock returns after a reset during
+  which it was stopped, although the first two edges then still run the lane
+  logic with its old state.
 * The core side keeps ``core_armed``. The drain's reset and a synchronised
   ``lane_ready`` of 0 clear it and the read pointer. A synchronised
   ``lane_ready`` of 1 sets it. Only an armed drain reads.
@@ -795,6 +993,21 @@ core to show that it has cleared its read pointer.
 that is still 1 from before the reset, while the core has not yet cleared its
 read pointer.
 
+Because each side sees a reset late, two orderings matter, and both hold by
+more than a nanosecond at nominal clocks.
+
+* After an assertion, the drain must stop reading before the lane's write
+  pointer jumps to 0, because that jump is not a Gray step. The drain
+  disarms within four core edges (two synchroniser stages, one of which may
+  resolve a cycle late, then ``core_armed``), which is at most 4 ns. The lane
+  logic is reset at its third edge after the assertion at the earliest,
+  more than 5.12 ns after it.
+* After a release, the lane logic must see ``core_armed`` at 0 once its own
+  reset has ended. It runs from the fifth lane edge, where it sees
+  ``core_armed`` as it was before the third edge, long after the drain
+  disarmed. The drain arms again only after ``lane_ready`` rises at the
+  fourth edge.
+
 Crossings
 ---------
 
@@ -804,7 +1017,9 @@ The crossings are the 7-bit Gray write and read pointers of each lane,
 ``lane_ready`` and ``core_armed``, and each lane's 16-bit Gray drop counter,
 which ``lane_drain`` converts to binary for ``LANE_DROPS``. The elastic
 buffer's data and boundary bits are read only behind a synchronised write
-pointer. The Gray pointers must reach their first synchroniser flop within
+pointer. The two flops after each side's reset synchroniser are also a
+``sync_cell``, but their input comes from a reset synchroniser of their own
+domain, so they are not a crossing. The Gray pointers must reach their first synchroniser flop within
 800 ps of launch, with at most 150 ps between bits.
 
 Lane latency

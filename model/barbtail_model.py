@@ -346,13 +346,19 @@ def ideal_phase(i_value, q_value):
     return wrap(math.floor(turns * 65536 + 0.5), 16)
 
 
+def centre_phase(i_value, q_value, peak_bin):
+    """Phase of the peak referred to comb position 127.5: the bin's linear term, 32640 x m with m signed, removed."""
+    signed_bin = peak_bin if peak_bin < 128 else peak_bin - 256
+    return wrap(ideal_phase(i_value, q_value) - 32640 * signed_bin, 16)
+
+
 def analyse(stream_half, reference_half):
     """Both halves: 256 (exponent, i14, q14). Returns the result fields."""
     spectrum = cross_spectrum(normalize(stream_half), normalize(reference_half))
     stats = TransformStats()
     bins = ifft256_natural(spectrum, stats)
     result = peak_search(bins)
-    result["phase"] = ideal_phase(result["i"], result["q"])
+    result["phase"] = centre_phase(result["i"], result["q"], result["bin"])
     result["spectrum"] = spectrum
     result["bins"] = bins
     result["stats"] = stats

@@ -1,4 +1,4 @@
-// Phase of (in_x, in_y) in 2^-16 turn by a sequential vectoring CORDIC.
+// Phase of (in_x, in_y) plus in_offset, in 2^-16 turn, by a sequential vectoring CORDIC.
 // We fold the vector into the first quadrant, normalise it so that small inputs keep their precision,
 // and run 16 iterations with 2 guard bits on x and y and 3 on the angle, each over two cycles (shift, then
 // add). The quadrant is applied up front through the start angle and the sign of each step, so the angle
@@ -9,6 +9,7 @@ module cordic_vector (
     input  logic        start,
     input  logic [22:0] in_x,
     input  logic [22:0] in_y,
+    input  logic [15:0] in_offset,
     output logic        done,
     output logic [15:0] phase
 );
@@ -92,31 +93,38 @@ module cordic_vector (
 
     // shifted operands, complemented for a subtraction
     // The add cycle then needs a plain adder: a - b is formed as a + ~b with a carry in, and the carry
-    // enters as the low bit of a one-bit-wider sum.
+    // enters as the low bit of a one-bit-wider sum. The carries are registered with the operands, so
+    // the sign of y, which drives every bit of the steps, stays off the adders' paths.
     logic               x_subtract;
     logic               y_subtract;
     logic               angle_subtract;
     logic        [26:0] x_step;
     logic        [25:0] y_step;
     logic        [18:0] angle_step;
+    logic               x_carry;
+    logic               y_carry;
+    logic               angle_carry;
 
     assign x_subtract = y[25];
     assign y_subtract = !y[25];
     assign angle_subtract = (y[25] != flip);
 
     always_ff @(posedge clk) begin
-        x_step     <= 27'(y >>> step) ^ {27{x_subtract}};
-        y_step     <= 26'(x >> step) ^ {26{y_subtract}};
-        angle_step <= 19'(arctangent) ^ {19{angle_subtract}};
+        x_step      <= 27'(y >>> step) ^ {27{x_subtract}};
+        y_step      <= 26'(x >> step) ^ {26{y_subtract}};
+        angle_step  <= 19'(arctangent) ^ {19{angle_subtract}};
+        x_carry     <= x_subtract;
+        y_carry     <= y_subtract;
+        angle_carry <= angle_subtract;
     end
 
     logic [27:0] x_sum;
     logic [26:0] y_sum;
     logic [19:0] angle_sum;
 
-    assign x_sum = {x, 1'b1} + {x_step, x_subtract};
-    assign y_sum = {y, 1'b1} + {y_step, y_subtract};
-    assign angle_sum = {angle, 1'b1} + {angle_step, angle_subtract};
+    assign x_sum = {x, 1'b1} + {x_step, x_carry};
+    assign y_sum = {y, 1'b1} + {y_step, y_carry};
+    assign angle_sum = {angle, 1'b1} + {angle_step, angle_carry};
 
     // iteration
     logic normalised;
@@ -125,13 +133,17 @@ module cordic_vector (
     assign normalised = x[24] || y[24];
     assign adding = (state == ROTATE) && count[0];
 
-    // The start angle is half a turn for a negative x, plus half an output LSB so that the final
-    // truncation to 16 bits rounds.
+    // The start angle is the offset, plus half a turn for a negative x, plus half an output LSB so
+    // that the final truncation to 16 bits rounds.
+    logic [18:0] start_angle;
+
+    assign start_angle = {in_offset[15] ^ in_x[22], in_offset[14:0], 3'd4};
+
     always_ff @(posedge clk) begin
         if (start) begin
             x     <= {2'b00, fold_x, 2'b00};
             y     <= {1'b0, fold_y, 2'b00};
-            angle <= {in_x[22], 18'd4};
+            angle <= start_angle;
             flip  <= in_x[22] ^ in_y[22];
         end else if (state == NORMALISE) begin
             if (!normalised) begin

@@ -18,7 +18,10 @@ module lane_path (
     output logic [15:0] drop_count
 );
 
+    logic         lane_side_rst_n;
+    logic         lane_logic_rst_n;
     logic         lane_ready;
+    logic         core_side_rst_n;
     logic         drain_rst_n;
     logic         ram_wen;
     logic [5:0]   ram_waddr;
@@ -34,17 +37,41 @@ module lane_path (
     logic [6:0]   rptr_gray_sync;
     logic         core_armed_sync;
 
-    // Either reset clears both sides, so the buffer empties on both
-    reset_sync u_lane_reset (
+    // Resets
+    // Either reset clears both sides, so the buffer empties on both. A reset synchroniser clears
+    // between clock edges, and one side's reset would then reach the other side's running logic
+    // out of step with its clock. Each side therefore passes it through two more flops and resets
+    // its logic from them alone. The lane also holds the ready flag low until one edge after its
+    // logic has been reset, so the core never arms on a pointer from before the reset. The flag
+    // still falls as soon as either reset asserts, even with no lane clock.
+    reset_sync u_lane_side_reset (
         .clk   (lane_clk),
         .arst_n(lane_rst_n & core_rst_n),
+        .rst_n (lane_side_rst_n)
+    );
+
+    sync_cell #(.WIDTH(1)) u_lane_logic_reset (
+        .clk(lane_clk),
+        .d  (lane_side_rst_n),
+        .q  (lane_logic_rst_n)
+    );
+
+    reset_sync u_lane_reset (
+        .clk   (lane_clk),
+        .arst_n(lane_side_rst_n),
         .rst_n (lane_ready)
     );
 
     reset_sync u_core_reset (
         .clk   (core_clk),
         .arst_n(core_rst_n & lane_rst_n),
-        .rst_n (drain_rst_n)
+        .rst_n (core_side_rst_n)
+    );
+
+    sync_cell #(.WIDTH(1)) u_drain_logic_reset (
+        .clk(core_clk),
+        .d  (core_side_rst_n),
+        .q  (drain_rst_n)
     );
 
     // Core pointer and arming into the lane domain
@@ -56,7 +83,7 @@ module lane_path (
 
     lane_rx u_rx (
         .clk            (lane_clk),
-        .rst_n          (lane_ready),
+        .rst_n          (lane_logic_rst_n),
         .rx_data        (rx_data),
         .rx_valid       (rx_valid),
         .rx_sop         (rx_sop),

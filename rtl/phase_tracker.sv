@@ -1,7 +1,8 @@
 // Turns each peak into a result record and tracks phase and delay per stream across symbols.
 // Slot metadata waits in a four-entry queue and is paired in order with the peaks. The CORDIC measures
-// the peak phase, then a short pipeline reads the stream's state, unwraps the phase, filters phase and
-// delay, and writes the state back one cycle after the result leaves (unless the result is errored).
+// the peak phase referred to the comb's centre, then a short pipeline reads the stream's state, unwraps
+// the phase, filters phase and delay, and writes the state back one cycle after the result leaves
+// (unless the result is errored).
 module phase_tracker #(
     parameter int NUM_STREAMS = 16
 ) (
@@ -89,18 +90,26 @@ module phase_tracker #(
 
     assign result_status = {7'd0, result_error};
 
-    // phase
+    // phase at the comb's centre
+    // Bin m of the transform carries a linear phase of 255/256 half-turns per bin, so that two
+    // neighbouring bins of one peak differ by almost half a turn. We subtract 32640 x m (m signed, in
+    // 2^-16 turn) through the CORDIC's start angle, which leaves the phase at comb position 127.5 for
+    // either bin.
     logic        cordic_done;
     logic [15:0] cordic_phase;
+    logic [15:0] centre_offset;
+
+    assign centre_offset = {peak_bin[7] ^ peak_bin[0], peak_bin[7], peak_bin[6:0], 7'd0};
 
     cordic_vector u_cordic (
-        .clk  (clk),
-        .rst_n(rst_n),
-        .start(peak_valid),
-        .in_x (peak_i),
-        .in_y (peak_q),
-        .done (cordic_done),
-        .phase(cordic_phase)
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (peak_valid),
+        .in_x     (peak_i),
+        .in_y     (peak_q),
+        .in_offset(centre_offset),
+        .done     (cordic_done),
+        .phase    (cordic_phase)
     );
 
     // per-stream state {phase, unwrapped, filtered, filtered delay}

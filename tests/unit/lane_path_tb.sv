@@ -136,6 +136,27 @@ module lane_path_tb;
         end
     end
 
+    // Each side's logic must see its reset change only on its own clock edge, whichever reset moved
+    realtime core_edge_time = 0;
+    realtime lane_edge_time = 0;
+
+    always @(posedge core_clk) core_edge_time = $realtime;
+    always @(posedge lane_clk) lane_edge_time = $realtime;
+
+    always @(dut.u_drain.rst_n) begin
+        if ($realtime > 0 && $realtime != core_edge_time) begin
+            $display("ERROR: drain reset changed to %b between core edges at %0t", dut.u_drain.rst_n, $realtime);
+            errors++;
+        end
+    end
+
+    always @(dut.u_rx.rst_n) begin
+        if ($realtime > 0 && $realtime != lane_edge_time) begin
+            $display("ERROR: lane reset changed to %b between lane edges at %0t", dut.u_rx.rst_n, $realtime);
+            errors++;
+        end
+    end
+
     task automatic lane_cycles(int count);
         repeat (count) @(posedge lane_clk);
     endtask
@@ -225,6 +246,50 @@ module lane_path_tb;
         lossless = 1'b1;
         run_traffic(100, 100);
         check_accounting("after short lane reset", 1'b1);
+
+        // Lane reset asserted just before a lane edge, then just before a core edge
+        lossless = 1'b0;
+        traffic_percent = 100;
+        @(posedge lane_clk);
+        #(LANE_PERIOD - 1);
+        lane_rst_n = 1'b0;
+        lane_cycles(3);
+        lane_rst_n = 1'b1;
+        lane_cycles(60);
+        check_accounting("lane reset before a lane edge", 1'b1);
+        traffic_percent = 100;
+        lane_cycles(11);
+        @(posedge core_clk);
+        #(CORE_PERIOD - 1);
+        lane_rst_n = 1'b0;
+        #1;
+        lane_rst_n = 1'b1;
+        lane_cycles(60);
+        check_accounting("lane reset before a core edge", 1'b1);
+        lossless = 1'b1;
+        run_traffic(100, 100);
+        check_accounting("after lane resets at edges", 1'b1);
+
+        // Lane reset while the lane clock is stopped
+        lossless = 1'b0;
+        traffic_percent = 100;
+        lane_cycles(17);
+        lane_clock_on = 1'b0;
+        core_cycles(10);
+        lane_rst_n = 1'b0;
+        core_cycles(3);
+        lane_rst_n = 1'b1;
+        core_cycles(50);
+        if (lane_up || drop_count != 0) begin
+            $display("ERROR: core armed or counting after a lane reset without a lane clock");
+            errors++;
+        end
+        lane_clock_on = 1'b1;
+        lane_cycles(60);
+        check_accounting("lane reset, stopped lane clock", 1'b1);
+        lossless = 1'b1;
+        run_traffic(100, 100);
+        check_accounting("after lane reset, stopped lane clock", 1'b1);
 
         // Core reset alone, in mid-traffic
         lossless = 1'b0;

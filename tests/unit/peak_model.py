@@ -98,6 +98,12 @@ def cordic_phase(i, q):
     return wrap(z >> ANGLE_GUARD, 16)
 
 
+def centre_offset(bin_index):
+    """Removes the transform's linear phase of bin m, 32640 x m in 2^-16 turn with m signed."""
+    signed_bin = bin_index if bin_index < 128 else bin_index - 256
+    return wrap(-32640 * signed_bin, 16)
+
+
 def phase_error(measured, ideal):
     return wrap(measured - ideal, 16)
 
@@ -157,14 +163,38 @@ def shaped_frame(rng, peak, peak_value, left_scale, right_scale, noise=2000):
     return bins
 
 
+def comb_response(delay, turns, amplitude):
+    """Transform output of a flat 256-position comb that lags by delay bins, with phase turns at position 0."""
+    rotation = complex(math.cos(2 * math.pi * turns), math.sin(2 * math.pi * turns))
+    bins = []
+    for m in range(BINS):
+        angles = [2 * math.pi * k * (m - delay) / BINS for k in range(BINS)]
+        total = sum(complex(math.cos(angle), math.sin(angle)) for angle in angles)
+        bins.append(amplitude * rotation * total)
+    return bins
+
+
+def half_bin_frames(rng, count):
+    """A constant delay of 10.5 bins with slight noise, so that the arg-max alternates between 10 and 11."""
+    clean = comb_response(10.5, 0.2, 0.7 * FULL_SCALE / 163)
+    frames = []
+    for _ in range(count):
+        frame = []
+        for value in clean:
+            noisy = value + complex(rng.gauss(0, 20000), rng.gauss(0, 20000))
+            frame.append((int(round(noisy.real)), int(round(noisy.imag))))
+        frames.append(frame)
+    return frames
+
+
 def build_cases(seed):
     rng = random.Random(seed)
     frames = []
 
-    def add(bins, stream=0, tag=None, error=0, alpha_phase=2, alpha_delay=3, enable=0xFFFF, gap=8):
+    def add(bins, stream=0, tag=None, error=0, alpha_phase=2, alpha_delay=3, enable=0xFFFF, gap=8, steady=False):
         frames.append({"bins": bins, "stream": stream, "tag": len(frames) & 0xFF if tag is None else tag,
                        "error": error, "alpha_phase": alpha_phase, "alpha_delay": alpha_delay,
-                       "enable": enable, "gap": gap})
+                       "enable": enable, "gap": gap, "steady": steady})
 
     big = 3_000_000
 
@@ -259,6 +289,10 @@ def build_cases(seed):
     add(shaped_frame(rng, 73, polar(big, 0.05), 0.3, 0.3), stream=5, enable=0xFFDF, alpha_phase=4)
     add(shaped_frame(rng, 74, polar(big, 0.55), 0.3, 0.3), stream=5, alpha_phase=4)
 
+    # half-bin delay: the peak alternates between two bins and the unwrapped phase must hold still
+    for bins in half_bin_frames(rng, 12):
+        add(bins, stream=11, alpha_phase=0, steady=True)
+
     # random frames on every stream
     for _ in range(24):
         scale = rng.choice([1 << 8, 1 << 15, 1 << 20, FULL_SCALE])
@@ -277,8 +311,9 @@ def evaluate(frames):
             if not (frame["enable"] >> stream) & 1:
                 tracker.disable(stream)
         peak = find_peak(frame["bins"])
-        phase = cordic_phase(peak["i"], peak["q"])
-        ideal = ideal_phase(peak["i"], peak["q"])
+        offset = centre_offset(peak["bin"])
+        phase = wrap(cordic_phase(peak["i"], peak["q"]) + offset, 16)
+        ideal = wrap(ideal_phase(peak["i"], peak["q"]) + offset, 16)
         worst = max(worst, abs(phase_error(phase, ideal)))
         store = not frame["error"] and (frame["enable"] >> frame["stream"]) & 1
         unwrapped, filtered, filtered_delay = tracker.update(
@@ -286,7 +321,19 @@ def evaluate(frames):
             bool(frame["error"]))
         results.append(dict(peak, phase=phase, ideal=ideal, unwrapped=unwrapped, filtered=filtered,
                             fd=filtered_delay))
+    check_steady(frames, results)
     return results, worst
+
+
+def check_steady(frames, results):
+    """A constant true phase must give a constant unwrapped phase, whichever bin wins."""
+    steady = [result for frame, result in zip(frames, results) if frame["steady"]]
+    peaks = {result["bin"] for result in steady}
+    spread = max(wrap(r["unwrapped"] - steady[0]["unwrapped"], 32) for r in steady) \
+        - min(wrap(r["unwrapped"] - steady[0]["unwrapped"], 32) for r in steady)
+    assert peaks == {10, 11}, f"half-bin frames peak at {sorted(peaks)}, not at both 10 and 11"
+    assert spread < 2000, f"unwrapped phase spreads over {spread} LSB at a constant half-bin delay"
+    return spread
 
 
 def pack(fields):
