@@ -78,4 +78,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing and the final report
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+# Repair after global routing took about one second an endpoint for 2,839 hold
+# misses at the register files (run m2a), so hold is repaired after the tree and
+# what remains goes to the routed database's ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_rc.tcl

@@ -61,6 +61,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Setup and hold repair at SS and FF
+# The platform bars every *xp* cell, the hold buffers (HB*) among them. With BUFx2
+# alone, repair stopped at -48 ps on the register files' inputs (run m2a), where
+# the gated launch registers are clocked 57 ps before the macro and the macro
+# needs 50 ps of hold.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
