@@ -130,15 +130,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_lane",
-      "+test=reset_core",
-      "+test=reset_trace",
+      "+test=reset_core,reset_trace",
       "+test=skew",
       "+test=lane_stop",
       "+test=restart",
       "+test=bad_fcs",
       "+test=commands",
       "+test=buffer_full",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=review_gap,review_half_bin,review_bad_reference,review_lane_reset_live,review_result_stall",
+      "+test=review_skew"
     ]
   },
   "spec": "doc/plan.rst",

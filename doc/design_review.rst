@@ -40,7 +40,7 @@ second review of the plan. Testbench runs are named by their plusargs.
      - serious
      - The core side reads a lane only after a handshake that the lane
        completes by clocking its own reset out (row 12).
-     - ``+test=lane_stop``, ``+test=reset_core``, four-state reset
+     - ``+test=lane_stop``, ``+test=reset_core,reset_trace``, four-state reset
        simulation in ``make signoff``
    * - 3
      - Stale tags occupy halves
@@ -135,12 +135,13 @@ second review of the plan. Testbench runs are named by their plusargs.
        wait, a short lane reset also lets the lane write from pointer 0 while
        the core still holds its old read pointer.
      - serious
-     - ``lane_ready`` is the lane's reset synchroniser output, which falls
-       asynchronously and rises two lane edges after both resets end. The
+     - ``lane_ready`` is the output of a second lane-side reset synchroniser,
+       which falls asynchronously and rises four lane edges after both resets
+       end (two before row 19 added the synchronous reset stages). The
        core arms on it and clears its read pointer while it is low, and the
        lane accepts words only after it has seen the core disarmed and then
        armed again.
-     - ``+test=lane_stop``, ``+test=reset_lane``, ``+test=reset_core``,
+     - ``+test=lane_stop``, ``+test=reset_lane``, ``+test=reset_core,reset_trace``,
        four-state reset simulation
    * - 13
      - Reference stream's own slot read from its buffer
@@ -256,8 +257,10 @@ second review of the plan. Testbench runs are named by their plusargs.
        and then copy them in. The worst case at 12 streams needs 24 to 32
        blocks for b up to T. Not built yet, and the RTL still counts these
        sections as overruns.
-     - ``+test=review_skew_slots``: eleven streams lead by T with b = 8.6 us,
-       and no overrun may be counted. Expected to fail until the spill memory is built
+     - ``+test=review_skew``: lanes 0 to 2 lead lane 3 by T with b = 8.6 us,
+       and no overrun may be counted. It fails on the current RTL (overruns
+       on streams 0, 2, 4 and 7, and 12 records of symbol 2 missing) and is
+       listed as open
    * - 21
      - A time-out start loses the symbols after it
      - One stream misses symbol E, sections are spread over 6 us, and
@@ -270,6 +273,16 @@ second review of the plan. Testbench runs are named by their plusargs.
        T + b makes a time-out start equal to a one-symbol lead. Without it, a
        time-out start is harmless only when the time-out is at most
        2T - ``NUM_STREAMS`` x 0.264 us.
-     - ``+test=review_timeout_start``: sections spread over 6 us, the reset
-       ``TIMEOUT``, one stream misses one symbol, and every later symbol must
-       have a record for every stream. Expected to fail until the spill memory is built
+     - No top-level run yet. The case was shown in a scheduler unit
+       testbench (sections over about 6 us, one stream missing one symbol),
+       in which every stream lost the next three symbols
+   * - 22
+     - Late sections still written into a complete half
+     - A frame of symbol E arrives after its half is COMPLETE, for example a
+       repeated frame just as E starts. Its sections are written into the
+       half while a slot may be reading it, and because its commit is refused
+       the records of E are reported without an error.
+     - moderate
+     - Open. The stream buffer must drop writes into a COMPLETE half. This
+       is built together with the spill memory of row 20 and lands with it.
+     - No run yet

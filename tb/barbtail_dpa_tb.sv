@@ -89,6 +89,7 @@ module barbtail_dpa_tb;
 
   string test_name = "";
   real   watchdog_us = 150.0;
+  real   test_start_ns = 0.0;
 
   `include "tb/bench_checks.svh"
   `include "tb/bench_clocks.svh"
@@ -97,15 +98,26 @@ module barbtail_dpa_tb;
   `include "tb/bench_trace.svh"
   `include "tb/bench_traffic.svh"
   `include "tb/bench_tests.svh"
+  `include "tb/bench_review.svh"
 
   // Test selection
+  // +test may name several tests separated by commas, which then run one after another in this order.
   initial begin
+    string names [$];
+    int    start;
+
     for (int lane = 0; lane < 4; lane++) begin
       lane_data[lane] = 64'd0;
       lane_empty[lane] = 3'd0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     test_mode = (test_name == "scan_clock");
     load_cases();
     $display("bench: test %s, core period %0.3f ns", test_name, core_period_ns);
@@ -114,29 +126,50 @@ module barbtail_dpa_tb;
       run_watchdog();
     join_none
 
-    case (test_name)
-      "workload":    test_workload();
-      "reset_lane":  test_reset_lane();
-      "reset_core":  test_reset_core();
-      "reset_trace": test_reset_trace();
-      "skew":        test_skew();
-      "lane_stop":   test_lane_stop();
-      "restart":     test_restart();
-      "bad_fcs":     test_bad_fcs();
-      "commands":    test_commands();
-      "buffer_full": test_buffer_full();
-      "scan_clock":  test_scan_clock();
-      default:       check(1'b0, $sformatf("unknown test name %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      if (i > 0)
+        begin_test();
+      run_test(names[i]);
+      end_test();
+    end
 
     finish_run();
   end
 
-  // The limit is read every microsecond, so a test can set its own after the watchdog started
+  task automatic run_test(string name);
+    int failures_before;
+    current_test = name;
+    test_start_ns = $realtime;
+    failures_before = failure_count;
+    case (name)
+      "workload":               test_workload();
+      "reset_lane":             test_reset_lane();
+      "reset_core":             test_reset_core();
+      "reset_trace":            test_reset_trace();
+      "skew":                   test_skew();
+      "lane_stop":              test_lane_stop();
+      "restart":                test_restart();
+      "bad_fcs":                test_bad_fcs();
+      "commands":               test_commands();
+      "buffer_full":            test_buffer_full();
+      "scan_clock":             test_scan_clock();
+      "review_gap":             test_review_gap();
+      "review_skew":            test_review_skew();
+      "review_half_bin":        test_review_half_bin();
+      "review_bad_reference":   test_review_bad_reference();
+      "review_lane_reset_live": test_review_lane_reset_live();
+      "review_result_stall":    test_review_result_stall();
+      default:                  check(1'b0, $sformatf("unknown test name %s", name));
+    endcase
+    $display("bench: test %s %s, %0d failed checks", name, failure_count == failures_before ? "passed" : "FAILED",
+             failure_count - failures_before);
+  endtask
+
+  // The limit is read every microsecond and counts from the start of the current test
   task automatic run_watchdog();
-    while ($realtime < watchdog_us * 1000.0)
+    while ($realtime - test_start_ns < watchdog_us * 1000.0)
       #1000;
-    $display("BENCH FAIL watchdog: test %s still running after %0.1f us", test_name, watchdog_us);
+    $display("BENCH FAIL watchdog: test %s still running after %0.1f us", current_test, watchdog_us);
     $error("watchdog expired");
     $finish;
   endtask

@@ -3,6 +3,7 @@
   int    check_count = 0;
   int    failure_count = 0;
   string first_failure = "";
+  string current_test = "";
 
   task automatic check(bit condition, string message);
     check_count++;
@@ -16,7 +17,7 @@
   task automatic note_failure(string message);
     failure_count++;
     if (first_failure == "")
-      first_failure = $sformatf("at %0.3f us: %s", $realtime / 1000.0, message);
+      first_failure = $sformatf("%s at %0.3f us: %s", current_test, $realtime / 1000.0, message);
     $display("[%0t] ERROR %s", $time, message);
   endtask
 
@@ -40,9 +41,11 @@
     $finish;
   endtask
 
-  // Case data from model/make_cases.py
-  localparam int FRAME_WORDS = 16384;
-  localparam int FRAME_SLOTS = 128;
+  // Case data from model/make_cases.py, and the half-bin frames of tb/make_review_frames.py above it
+  localparam int FRAME_WORDS = 32768;
+  localparam int FRAME_SLOTS = 256;
+  localparam int REVIEW_WORD_BASE = 24576;
+  localparam int REVIEW_SLOT_BASE = 192;
   localparam int VARIANTS = 3;
 
   logic [63:0]  case_words [FRAME_WORDS];
@@ -50,7 +53,9 @@
   logic [63:0]  case_expected [2 * 4 * 16 * VARIANTS];
   logic [63:0]  case_config [33];
   logic [67:0]  case_commands [2048];
+  logic [63:0]  review_config [7];
   int           frame_total;
+  int           review_frame_total;
   int           reference_stream;
 
   // Frames of one stream and variant, in sending order
@@ -72,6 +77,9 @@
     $readmemh("tests/cases/expected.hex", case_expected);
     $readmemh("tests/cases/config.hex", case_config);
     $readmemh("tests/cases/commands.hex", case_commands);
+    $readmemh("tests/cases/review_frames.hex", case_words, REVIEW_WORD_BASE);
+    $readmemh("tests/cases/review_index.hex", case_index, REVIEW_SLOT_BASE);
+    $readmemh("tests/cases/review_config.hex", review_config);
 
     frame_total = 0;
     for (int stream = 0; stream < 16; stream++)
@@ -90,8 +98,14 @@
       frame_total++;
     end
     reference_stream = int'(case_config[32][3:0]);
+    review_frame_total = 0;
+    while (REVIEW_SLOT_BASE + review_frame_total < FRAME_SLOTS && case_index[REVIEW_SLOT_BASE + review_frame_total] !== '1)
+      review_frame_total++;
     check(frame_total > 16 && case_expected[0][63:56] == 8'h20,
           $sformatf("case data from tests/cases: %0d frames, reference stream %0d", frame_total, reference_stream));
+    check(frame_total < REVIEW_SLOT_BASE && index_field(frame_total - 1, 0, 16) + 512 < REVIEW_WORD_BASE
+          && review_frame_total == 2 * int'(review_config[6]),
+          $sformatf("half-bin frames from tests/cases: %0d frames above the model's own", review_frame_total));
   endtask
 
   // CRC-32 of IEEE 802.3, reflected, sent least significant byte first

@@ -26,6 +26,10 @@
   bit          packet_is_reply [$];
   bit          record_check_quiet = 1'b0;
 
+  // With records_kept set, records are kept here for the test to judge instead of being checked
+  bit          records_kept = 1'b0;
+  logic [63:0] kept_records [$];
+
   // Tracker state as the bench expects it
   bit          tracker_valid [16];
   bit          tracker_synced [16];
@@ -78,6 +82,38 @@
       value = value - (longint'(1) << width);
     return value;
   endfunction
+
+  // Tracker update with the phase and delay that the design reported, then its state taken from the record
+  task automatic tracker_follow(int stream, string name, logic [15:0] phase, longint delay, longint unwrapped,
+                                longint filtered, longint delay_filtered);
+    if (!tracker_synced[stream]) begin
+      tracker_valid[stream] = 1'b1;
+      tracker_synced[stream] = 1'b1;
+    end else begin
+      if (!tracker_valid[stream]) begin
+        tracker_unwrapped[stream] = sign_extend(longint'(phase), 16);
+        tracker_filtered[stream] = tracker_unwrapped[stream];
+        tracker_delay[stream] = delay;
+        tracker_valid[stream] = 1'b1;
+      end else begin
+        tracker_unwrapped[stream] = sign_extend(tracker_unwrapped[stream]
+                                                + sign_extend(longint'(phase - tracker_phase[stream]), 16), 32);
+        tracker_filtered[stream] = sign_extend(tracker_filtered[stream]
+                                               + ((tracker_unwrapped[stream] - tracker_filtered[stream]) >>> alpha_phase), 32);
+        tracker_delay[stream] = sign_extend(tracker_delay[stream]
+                                            + ((delay - tracker_delay[stream]) >>> alpha_delay), 16);
+      end
+      check_quiet(unwrapped == tracker_unwrapped[stream] && filtered == tracker_filtered[stream]
+                  && delay_filtered == tracker_delay[stream],
+                  $sformatf("%s: tracker u %0d f %0d fd %0d, expected %0d %0d %0d", name, unwrapped,
+                            filtered, delay_filtered, tracker_unwrapped[stream], tracker_filtered[stream],
+                            tracker_delay[stream]));
+    end
+    tracker_phase[stream] = phase;
+    tracker_unwrapped[stream] = unwrapped;
+    tracker_filtered[stream] = filtered;
+    tracker_delay[stream] = delay_filtered;
+  endtask
 
   // Result record against the model and the tracker rules
   task automatic check_record(logic [63:0] words [4]);
@@ -155,35 +191,8 @@
                 $sformatf("%s: phase %0d, model %0d (within 4)", name, $signed(phase),
                           $signed(case_expected[base + 2][47:32])));
 
-    // Tracker update with the phase that the design reported
     delay = sign_extend(longint'(words[2][63:48]), 16);
-    if (!tracker_synced[stream]) begin
-      tracker_valid[stream] = 1'b1;
-      tracker_synced[stream] = 1'b1;
-    end else begin
-      if (!tracker_valid[stream]) begin
-        tracker_unwrapped[stream] = sign_extend(longint'(phase), 16);
-        tracker_filtered[stream] = tracker_unwrapped[stream];
-        tracker_delay[stream] = delay;
-        tracker_valid[stream] = 1'b1;
-      end else begin
-        tracker_unwrapped[stream] = sign_extend(tracker_unwrapped[stream]
-                                                + sign_extend(longint'(phase - tracker_phase[stream]), 16), 32);
-        tracker_filtered[stream] = sign_extend(tracker_filtered[stream]
-                                               + ((tracker_unwrapped[stream] - tracker_filtered[stream]) >>> alpha_phase), 32);
-        tracker_delay[stream] = sign_extend(tracker_delay[stream]
-                                            + ((delay - tracker_delay[stream]) >>> alpha_delay), 16);
-      end
-      check_quiet(unwrapped == tracker_unwrapped[stream] && filtered == tracker_filtered[stream]
-                  && delay_filtered == tracker_delay[stream],
-                  $sformatf("%s: tracker u %0d f %0d fd %0d, expected %0d %0d %0d", name, unwrapped,
-                            filtered, delay_filtered, tracker_unwrapped[stream], tracker_filtered[stream],
-                            tracker_delay[stream]));
-    end
-    tracker_phase[stream] = phase;
-    tracker_unwrapped[stream] = unwrapped;
-    tracker_filtered[stream] = filtered;
-    tracker_delay[stream] = delay_filtered;
+    tracker_follow(stream, name, phase, delay, unwrapped, filtered, delay_filtered);
     if (!record_check_quiet)
       $display("[%0t] ok    %s: bin %0d frac %0d delay %0d phase %0d checked", $time, name,
                words[0][23:16], $signed(words[0][8:0]), $signed(words[2][63:48]), $signed(phase));
@@ -234,7 +243,12 @@
       check_quiet(packet.size() == 4, $sformatf("result record has 4 words (%0d)", packet.size()));
       for (int i = 0; i < 4; i++)
         record[i] = (i < packet.size()) ? packet[i] : 64'd0;
-      check_record(record);
+      if (records_kept) begin
+        for (int i = 0; i < 4; i++)
+          kept_records.push_back(record[i]);
+      end else begin
+        check_record(record);
+      end
     end else if (kind[7]) begin
       reply_lengths.push_back(packet.size());
       foreach (packet[i])
@@ -246,16 +260,24 @@
 
   // Command stream driver
   task automatic send_packet(logic [63:0] words [$]);
+    int waited;
     for (int i = 0; i < words.size(); i++) begin
       @(negedge core_clk);
       cmd_valid = 1'b1;
       cmd_data = words[i];
       cmd_last = (i == words.size() - 1);
       #(core_period_ns / 4.0);
-      while (cmd_ready !== 1'b1) begin
+      waited = 0;
+      while (cmd_ready !== 1'b1 && waited < 20000) begin
         command_ready_low_seen++;
+        waited++;
         @(negedge core_clk);
         #(core_period_ns / 4.0);
+      end
+      if (cmd_ready !== 1'b1) begin
+        check(1'b0, $sformatf("cmd_ready rises within 20000 cycles for command word %h (cmd_ready %b)", words[i],
+                              cmd_ready));
+        break;
       end
     end
     @(negedge core_clk);
@@ -286,12 +308,19 @@
   endfunction
 
   // One packet and its reply, checked against the expected status
+  // Two processes of one test may issue commands, so a packet and its reply are taken together.
+  bit command_busy = 1'b0;
+
   task automatic command(input logic [63:0] words [$], input logic [7:0] expected_status,
                          input int expected_data, output logic [63:0] reply [$]);
     logic [63:0] expected_header;
     expected_header = {words[0][63:56] | 8'h80, words[0][55:40], 32'd0, expected_status};
+    while (command_busy)
+      @(negedge core_clk);
+    command_busy = 1'b1;
     send_packet(words);
     wait_reply(reply);
+    command_busy = 1'b0;
     if (reply.size() == 0)
       return;
     check_quiet(reply[0] == expected_header && reply.size() == 1 + expected_data,

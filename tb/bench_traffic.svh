@@ -155,6 +155,9 @@
 
   initial clear_faults();
 
+  // With lane_reset_before_core_edge the reset falls 10 ps ahead of a rising core edge
+  bit lane_reset_before_core_edge = 1'b0;
+
   // The lane is reset after the frame's header has passed, while the frame goes on
   task automatic send_with_lane_reset(int lane, int frame, int linear);
     fork
@@ -163,6 +166,10 @@
         repeat (12)
           lane_negedge(lane);
         #0.3;
+        if (lane_reset_before_core_edge) begin
+          @(negedge core_clk);
+          #(core_period_ns / 2.0 - 0.01);
+        end
         lane_rst_n[lane] = 1'b0;
         $display("[%0t] bench: lane %0d reset asserted inside a frame", $time, lane);
       end
