@@ -913,11 +913,18 @@ of every clock gate. Every clock gate is a ``clock_gate`` wrapper around one
 common enable (trace stages, per-stream tracker state, configuration
 registers, the peak table and wide data registers).
 
-There are 16 scan chains, each inside one clock domain: one per lane, one for
-the trace pipeline and eleven in the core. The core's 12,000 or so flops give
-chains of about 1,100 flops, which take 11 us to load at 10 ns. No chain ends
-on a synchroniser's first stage. ``scan_out`` is tied low in the RTL and
-stitched by the flow.
+There are 16 scan chains, each inside one clock domain: chain 0 to 3 for the
+lanes, chain 4 for the trace pipeline and chains 5 to 15 in the core.
+``scan_out`` is tied low in the RTL, and the flow stitches the chains after
+global placement (``flow/scan_stitch.tcl``). The core is cut into eleven bands
+of equal flop count from north to south, and each chain runs west along the
+upper half of its band and back east along the lower half, so both of its ends
+lie near the test pins on the east edge. A synchroniser's first stage is
+always followed directly by its second stage, so its output reaches nothing
+else and no chain ends on it. The plan expected about 12,000 core flops and
+chains of about 1,100. The design has 23,464 scan flops, which gives lane
+chains of 451, a trace chain of 1,026 and core chains of about 1,890 flops,
+so loading takes 19 us at 10 ns.
 
 Resets
 ------
@@ -1361,6 +1368,15 @@ the trace clock a spine down the middle third to its two banks (about
      - 60
    * - Cap
      - 350
+
+The first routed pass does not build this trunk yet. It uses the flow's tree
+builder with SLVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4f``), which puts the
+clock gates on a tree of their own and balances it against the registers'
+tree. The macro clock pins are taken off the net before the tree is built,
+and each then gets a copy of the leaf buffer of its nearest register, driven
+from the same net, so that it sees the registers' arrival without loading
+their leaf. Its insertion and skew are in the run records, and the trunk is
+the next step where they miss.
 
 Skew is capped at 80 ps in every domain. The lane and trace trees also pass
 through their ``clock_mux`` and fit well inside the cap. The sign-off timing

@@ -1,0 +1,90 @@
+First pass to GDS (run m2a)
+===========================
+
+This is the first run of the whole flow with scan chains, clock trees and
+routing. It ran from a clean export of commit 3f2a379 (RTL of 9765d0b, with
+the phase and reset fixes of the second plan review) on eight threads. Three
+attempts were stopped on the way, and each stop changed the flow before the
+next one. The stages before the stop were kept and not run again, except that
+the RTL change of 9765d0b restarted the last attempt from synthesis.
+
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` stitched the chains after global placement, in the
+same session, and the constraint check that follows found nothing open::
+
+    [INFO FLW-0937] Scan: chain 0 (lane0) has 451 flops.
+    [INFO FLW-0937] Scan: chain 4 (trace) has 1026 flops.
+    [INFO FLW-0937] Scan: chain 5 (core) has 1891 flops.
+    [INFO FLW-0920] Constraint check: 0 unstitched scan inputs and 23737 scan enable pins left out.
+
+The core chains hold about 1,890 flops each, against about 1,100 in the plan,
+because the design has 23,464 scan flops rather than 14,000 and the chain
+count is fixed at 16. The first attempt stopped right here, because the flow's
+constraints put ``scan_en`` on a false path and the constraint check counted
+its 23,737 enable pins as unconstrained endpoints. The check now leaves out
+scan enable pins; sign-off times them in shift mode.
+
+Clock tree
+----------
+
+The tree builder ran with the macro clock pins taken off their nets, SLVT
+buffers and the M5 wire estimate. On the placement of a318a84, LVT buffers
+gave 334 to 495 ps of core insertion at SS and SLVT buffers 296 to 426 ps, so
+SLVT was kept. After the tree the SDC is read again with propagated clocks,
+and setup and hold are repaired at SS and FF.
+
+The second attempt hung each macro clock pin on the leaf net of its nearest
+register. That loaded the leaf (78 fF, 181 ps of slew at its flops), made its
+registers 58 ps late and left hold misses that repair could not fix::
+
+    final |  0 | 12051 | 0 | +3.0% | -83.408 | -15145.195 | u_front.u_stream[8].u_stream_buffer.u_buffer.u_macro/wd_in[16]
+
+After global routing, repair then spent about a second on each of 2,995 hold
+misses and was stopped. Each macro clock pin now gets a copy of its leaf
+buffer, driven from the leaf buffer's own input. With BUFx2 as the only hold
+buffer, the third attempt still stopped at -48 ps on the reference store's
+inputs, whose gated launch registers are clocked 57 ps before the macro and
+which need 50 ps of hold. The platform's ban on ``*xp*`` cells also bars the
+hold cells ``HB*xp67``, so the repair after the tree frees them, and repair
+after global routing is skipped.
+
+.. list-table:: Repair after the tree
+   :header-rows: 1
+
+   * - Attempt
+     - Hold buffers
+     - Worst hold (FF, placement parasitics)
+     - Hold TNS
+     - Worst setup (SS)
+   * - macro pins on leaf nets, BUFx2
+     - 12,051
+     - -83.4 ps
+     - -15.1 ns
+     - +53.2 ps
+   * - leaf buffer copies, BUFx2
+     - 11,748
+     - -47.7 ps
+     - -5.8 ns
+     - +53.2 ps
+   * - leaf buffer copies, HB cells (kept)
+     - 9,042
+     - -14.6 ps
+     - -34 ps
+     - +12.4 ps
+
+Global routing
+--------------
+
+With the platform's 25% reserve on every layer, global routing ended with 18
+overflows, all at the pin faces of the two stream buffers beside the middle
+north channel, while M6 and M7 were 11% and 7% used::
+
+    M4   1295571   308828   23.84%   1 / 0 / 8
+    M6    959241   102599   10.70%   1 / 0 / 9
+    Total                 22.75%     3 / 0 / 18
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The reserve is now 25% on M2 and M3, 15% on M4 and M5 and 10% on M6 and M7,
+and the next global route had no overflow after four extra iterations.
