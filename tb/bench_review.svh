@@ -444,6 +444,9 @@
   // command replies are moving and the other lanes are inside frames.
   localparam int LIVE_SYMBOLS = 4;
 
+  // Well inside the time-out of 1115 x 16 core cycles
+  localparam int CUT_BOUND_CYCLES = 8000;
+
   task automatic command_traffic(output int packets);
     logic [63:0] value;
     packets = 0;
@@ -458,13 +461,39 @@
     end
   endtask
 
+  // The lane's frames of one symbol, with the last frame cut by a lane reset and nothing sent after it
+  task automatic lane_symbol_cut_last(int lane, int symbol, output int cut_stream);
+    int variant;
+    int last_part;
+    cut_stream = -1;
+    variant = symbol_variant(symbol);
+    for (int stream = 0; stream < 16; stream++)
+      if (stream_lane[stream] == lane && stream_enable_mask[stream] && stream != reference_stream)
+        cut_stream = stream;
+    if (cut_stream < 0)
+      return;
+    expected_error[cut_stream][symbol_tag_of(symbol)] = ERROR_ALWAYS;
+    for (int stream = 0; stream < 16; stream++)
+      if (stream_lane[stream] == lane && stream_enable_mask[stream] && stream != cut_stream)
+        send_planned(stream, symbol);
+    last_part = stream_frame_count[cut_stream][variant] - 1;
+    for (int part = 0; part < last_part; part++)
+      send_frame(lane, stream_frames[cut_stream][variant][part], symbol_linear(symbol));
+    send_with_lane_reset(lane, stream_frames[cut_stream][variant][last_part], symbol_linear(symbol));
+    lane_negedge(lane);
+    lane_rst_n[lane] = 1'b1;
+    $display("[%0t] bench: lane %0d reset released, the lane stays idle", $time, lane);
+  endtask
+
   task automatic test_review_lane_reset_live();
     int          packets;
     int          late_expected [16];
     int          reset_stream;
+    int          cut_stream;
+    longint      cut_cycle;
     logic [63:0] values [$];
 
-    watchdog_us = 50.0;
+    watchdog_us = 60.0;
     power_on_reset();
     x_watch = 1'b1;
     configure(all_streams, 3, 2, TIMEOUT_RESET);
@@ -499,6 +528,32 @@
     late_expected[reset_stream] = -1;
     expect_counters(ADDR_STREAM_LATE, num_streams, late_expected, "STREAM_LATE");
     expect_register(ADDR_RESULTS_DROPPED, 64'd0, "RESULTS_DROPPED");
+
+    // Cut at the end of a symbol
+    // The last frame of a symbol on lane 0 is cut by a lane reset and the lane then stays idle.
+    // The parser must end that frame bad at the reset, so that every stream holds the symbol and
+    // it starts at once. A frame left open until the next start of frame would hold the symbol
+    // until the time-out instead.
+    announce_symbol(LIVE_SYMBOLS);
+    fork
+      lane_symbol_cut_last(0, LIVE_SYMBOLS, cut_stream);
+      lane_symbol(1, LIVE_SYMBOLS, 0);
+      lane_symbol(2, LIVE_SYMBOLS, 0);
+      lane_symbol(3, LIVE_SYMBOLS, 0);
+    join
+    check(cut_stream >= 0 && stream_lane[cut_stream] == 0,
+          $sformatf("review_lane_reset_live: stream %0d on lane 0 has its last frame cut", cut_stream));
+    cut_cycle = core_cycle_now();
+    wait_symbol_results(LIVE_SYMBOLS, CUT_BOUND_CYCLES);
+    check_symbol_results(LIVE_SYMBOLS, $sformatf("review_lane_reset_live, within %0d cycles of the cut without a time-out",
+                                                 CUT_BOUND_CYCLES));
+    check(cut_stream >= 0 && result_count[cut_stream][symbol_tag_of(LIVE_SYMBOLS)] == 1 && records_errored == 2,
+          $sformatf("review_lane_reset_live: the cut frame's stream %0d reports the symbol errored (%0d errored records in all)",
+                    cut_stream, records_errored));
+    $display("[%0t] bench: symbol %0d complete %0d cycles after the cut", $time, LIVE_SYMBOLS,
+             core_cycle_now() - cut_cycle);
+    expect_counters_zero(ADDR_STREAM_MISSED, num_streams, "STREAM_MISSED after the cut at the end of a symbol");
+    expect_counters_zero(ADDR_LANE_FORMAT_ERRORS, 4, "LANE_FORMAT_ERRORS after the cut at the end of a symbol");
     report_trace();
   endtask
 
@@ -513,6 +568,10 @@
     logic [63:0] words [$];
     logic [63:0] value;
     logic [7:0]  first_sequence;
+    int          slot_order [16];
+    int          order_count;
+    int          lost;
+    int          lost_runs;
 
     watchdog_us = 50.0;
     power_on_reset();
@@ -575,6 +634,36 @@
           tracker_synced[stream] = 1'b0;
         end
     $display("[%0t] bench: %0d of %0d records of the two symbols did not arrive", $time, missing, 2 * num_streams);
+
+    // Drop order
+    // A full queue drops the newest record, so of the symbol analysed under the stall the first
+    // record in slot order arrives and the lost ones are consecutive. Symbol 0 came from the same
+    // traffic, so its arrival order gives the slot order.
+    order_count = 0;
+    for (int stream = 0; stream < 16; stream++)
+      if (all_streams[stream]) begin
+        slot_order[order_count] = stream;
+        order_count++;
+      end
+    for (int i = 0; i < order_count; i++)
+      for (int j = i + 1; j < order_count; j++)
+        if (result_slot[slot_order[j]][symbol_tag_of(0)] < result_slot[slot_order[i]][symbol_tag_of(0)]) begin
+          int swap;
+          swap = slot_order[i];
+          slot_order[i] = slot_order[j];
+          slot_order[j] = swap;
+        end
+    lost = 0;
+    lost_runs = 0;
+    for (int i = 0; i < order_count; i++) begin
+      lost += (result_count[slot_order[i]][symbol_tag_of(1)] == 0);
+      if (result_count[slot_order[i]][symbol_tag_of(1)] == 0
+          && (i == 0 || result_count[slot_order[i - 1]][symbol_tag_of(1)] != 0))
+        lost_runs++;
+    end
+    check(order_count > 0 && result_count[slot_order[0]][symbol_tag_of(1)] == 1 && lost_runs <= 1,
+          $sformatf("review_result_stall: symbol 1's first record in slot order (stream %0d) arrives and the %0d lost ones are consecutive (%0d runs)",
+                    slot_order[0], lost, lost_runs));
     expect_register(ADDR_RESULTS_DROPPED, 64'(missing), "RESULTS_DROPPED counts every record that did not arrive");
     check(records_errored == 0, $sformatf("review_result_stall: no errored record (%0d)", records_errored));
     expect_counters_zero(ADDR_STREAM_OVERRUNS, num_streams, "STREAM_OVERRUNS");
