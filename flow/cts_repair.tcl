@@ -56,10 +56,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc
 
-# On-chip variation as sign-off applies it
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
 # Setup and hold repair at SS and FF
 # The platform bars every *xp* cell, the hold buffers (HB*) among them. With BUFx2
 # alone, repair stopped at -48 ps on the register files' inputs (run m2a), where

@@ -88,3 +88,70 @@ north channel, while M6 and M7 were 11% and 7% used::
 
 The reserve is now 25% on M2 and M3, 15% on M4 and M5 and 10% on M6 and M7,
 and the next global route had no overflow after four extra iterations.
+
+After the tree
+--------------
+
+The project's own scripts read the tree database (``4_cts.odb``) with
+parasitics estimated from placement, one corner per session. These are not
+routed figures.
+
+.. list-table:: Clock insertion and skew, every register and macro clock pin
+   :header-rows: 1
+
+   * - Clock
+     - Sinks (macro pins)
+     - SS insertion / skew
+     - FF insertion / skew
+   * - lane0_clk to lane3_clk
+     - 458 each (1)
+     - 171 to 208 / 22 to 50 ps
+     - 107 to 142 / 21 to 50 ps
+   * - core_clk
+     - 20,678 (24)
+     - 448 / 108 ps, over both caps
+     - 342 / 109 ps, over the skew cap
+   * - trace_clk
+     - 1,028 (0)
+     - 278 / 120 ps, over the skew cap
+     - 160 / 73 ps
+
+The earliest core register is already at 341 ps at SS. The tree builder put
+the 273 clock gates on a tree of their own and balanced the registers' tree
+against it with 65 delay buffers (``delaybuf_*``), which in an earlier attempt
+sat on the way to the registers' root. The latest sinks are the
+transform's delay-line register file and its control registers at the east
+edge, next to the clock pin. In the trace domain the gated data stages come
+120 ps after the ungated valid flops. Both point to the planned structure:
+a trunk with balanced branches for the core clock, and the trace spine.
+
+Other figures on the same database: setup +12.4 ps and hold -12.3 ps at
+worst after repair (the repair itself ended at -14.6 ps with a total of -34 ps
+within its 10 ps margin); the Gray pointer buses at most 136.5 ps at SS
+with a spread of at most 35.4 ps (lane 0's read pointer), 67 ps at FF; SLVT
+10.4% of 130,682 cells; utilization 52.09% at the floorplan and 55.27% after
+the tree (cell area +9.5% since synthesis).
+
+Detailed routing
+----------------
+
+Detailed routing started at 22:17 and its first iteration took 45 minutes on
+eight threads, with 43 GB of peak memory, and ended with 55,050 violations,
+most of them on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   2849      0    664      0    305      0     39
+    Metal Spacing      272   1267      0   3222      0    937      0    420
+    Recheck             51   9266      0   5894      0   1371      0    157
+    Short                0   4720    167   1357     42    790     61    347
+    eolKeepOut           0  15735      0   2142      0   1469      0    192
+
+The second iteration was at 42,330 violations a third of the way through,
+after 17 minutes, when we stopped the run. At that pace the router needed
+several more hours, more than the session had left, so there is no routed
+database, no GDS and no sign-off run from this pass.
+For the next run: keep more of M2 free in global routing (the router's own
+reserve is 25% on M2 and M3, and M2 carries 202 mm of the 966 mm of wire),
+give detailed routing more threads within the memory, and cut the cell count
+(each of the 23,464 scan flops has only an inverted output, and the inverter
+after it is a separate cell).

@@ -6,3 +6,7 @@ place_a318a84,a318a84,detailed placement,+60.9 ps (core_clk SS),0 ps,-58.3 ps (c
 ci_a318a84,a318a84,detailed placement and early sign-off (SIGNOFF PARTIAL),+60.9 ps (core_clk SS),0 ps,-58.3 ps (core_clk FF before the tree),0.0985 (global placement),not run,18282 um2 cells + 10214 um2 macros
 explore_cts_a318a84,a318a84,clock tree (stopped: RSZ-0060 in hold repair),-372 ps (res_valid SS after the tree),,-534 ps (cmd_data FF),,not run,
 synth_count,working tree before a318a84,quick flat mapping only (yosys and ABC at SS; 112005 cells at 16 streams and 103906 at 12),,,,,,16810 um2 cells at 16 streams / 15576 um2 at 12
+m2a attempt 1,b71924a,global placement (stopped by the constraint check on scan enable pins),,,,,,
+m2a attempt 2,44edab2 (RTL before 9765d0b),global route (stopped: GRT-0116 with 18 overflows),+53.2 ps (SS after the tree),0 ps,-83.4 ps (FF after the tree),18 (M4 8; M6 9; M7 1),not run,
+m2a attempt 3,39f9002 (RTL before 9765d0b),global route repair (stopped by hand: hold repair at about one endpoint a second),+53.2 ps (SS after the tree),0 ps,-47.7 ps (FF after the tree),0,not run,
+m2a,3f2a379,detailed route (stopped in iteration 2: 55050 violations after iteration 1),+12.4 ps (SS after the tree),0 ps,-12.3 ps (after the tree),0 (global route),55050 router violations after iteration 1,20205 um2 cells + 10214 um2 macros after the tree
