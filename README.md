@@ -51,7 +51,8 @@ from run `m2a`; testbench figures come from commit d5b36b1.
 Open items stand in `signoff/pending` with their figures (the sign-off command takes one pending list, so failing testbench runs are listed there too).
 The lane-latency goal is open against the sign-off command itself: the bound
 names the core read-data register, and the sign-off testbench may not look
-inside the design, so the lane-path unit testbench stands in. The instance
+inside the design, so the lane-path unit testbench stands in (tried again on
+commit 83be522 with `--only bench,goals`: unchanged). The instance
 count is open because the block synthesizes to more than twice the planned
 size even at 12 streams (see the plan, section Sizing).
 
@@ -62,11 +63,13 @@ bash .ci/run
 ```
 
 It runs the unit testbenches, `signoff run --only lock,design,bench,mutants`,
-and, beside them, the flow through detailed placement, `signoff run --early`
-on the placed database and the floorplan check. It ends with a line
-`N passed, N failed`. It takes about 22 minutes on 15 cores, most of it the
-flow (synthesis 4 minutes, global placement 6, detailed placement 3, early
-sign-off 2), above the 20 minutes aimed at.
+and, beside them, the flow through detailed placement (with the scan chains
+stitched), `signoff run --early` on the placed database and the floorplan and
+scan check. It ends with a line `N passed, N failed`. On a clean clone of
+commit 83be522 with an empty HOME it gave 5 passed, 0 failed in 23 minutes on
+15 cores, most of it the flow through placement (20 minutes), above the 20
+minutes aimed at. The bench and mutant checks end OPEN, not PASS, because
+`review_skew` fails and is listed.
 
 ## Tools
 
