@@ -148,7 +148,7 @@ most of them on M2::
 
 The second iteration was at 42,330 violations a third of the way through,
 after 17 minutes, when we stopped the run. At that pace the router needed
-several more hours, more than the session had left, so there is no routed
+several more hours, more than we could give it then, so there is no routed
 database, no GDS and no sign-off run from this pass.
 For the next run: keep more of M2 free in global routing (the router's own
 reserve is 25% on M2 and M3, and M2 carries 202 mm of the 966 mm of wire),
