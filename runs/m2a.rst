@@ -130,7 +130,9 @@ worst after repair (the repair itself ended at -14.6 ps with a total of -34 ps
 within its 10 ps margin); the Gray pointer buses at most 136.5 ps at SS
 with a spread of at most 35.4 ps (lane 0's read pointer), 67 ps at FF; SLVT
 10.4% of 130,682 cells; utilization 52.09% at the floorplan and 55.27% after
-the tree (cell area +9.5% since synthesis).
+the tree (cell area +9.5% since synthesis). The scan shift simulation
+(``make check-scan`` on a netlist written from ``4_cts.odb``, hold buffers
+included) flushed all 16 chains in 2,148 shift cycles and passed.
 
 Detailed routing
 ----------------
