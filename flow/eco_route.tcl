@@ -1,15 +1,138 @@
 # Detailed routing session of the ECO
-# The router keeps every net that still has its wires and routes the nets that lost
-# them. On a routed block it can stop with DRT-1231 (a pin without access point) on a
-# net that kept its wires. That net then loses its wires too, and flow-eco starts
-# this session again, because a router that stopped keeps its memory.
+# Only nets without wires are routed. Every other routed net is held as special
+# wiring, its shapes copied as rectangles, which the router takes as fixed and never
+# visits, so a patch of a few hundred nets routes in minutes rather than in a walk
+# of the whole block. Nets with wires over a changed cell are released and routed
+# again too, because the cell's new pins may lie under them. A run that ends with a
+# violation against a held net, or stops at a pin without access point, releases
+# those nets as well, and flow-eco starts this session again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_repaired.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set attempt $::env(ECO_ROUTE_ATTEMPT)
 set retry $::env(RESULTS_DIR)/eco_route.retry
+set release_file $::env(RESULTS_DIR)/eco_release.txt
 file delete $retry
 
+# Nets released by earlier attempts
+set released [dict create]
+if {$attempt > 1 && [file exists $release_file]} {
+    set stream [open $release_file]
+    foreach name [split [string trim [read $stream]] \n] {
+        dict set released $name 1
+    }
+    close $stream
+}
+
+# Cells that the repair added, moved or resized
+set halo [ord::microns_to_dbu $::env(ECO_ROUTE_HALO)]
+set bin_size [ord::microns_to_dbu 5]
+set changed_boxes [dict create]
+set stream [open $::env(REPORTS_DIR)/eco_changes.rpt]
+foreach line [split [read $stream] \n] {
+    lassign [regexp -all -inline {\S+} $line] kind name
+    if {$kind ni {added moved resized}} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 980 "ECO: changed cell $name is not in the database."
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    for {set bin [expr {[lindex $area 0] / $bin_size}]} {$bin <= [lindex $area 2] / $bin_size} {incr bin} {
+        dict lappend changed_boxes $bin $area
+    }
+}
+close $stream
+
+proc over_changed_cell {layer x1 y1 x2 y2} {
+    global changed_boxes bin_size
+    if {$layer ni {M1 V1 M2 V2 M3}} {
+        return 0
+    }
+    for {set bin [expr {$x1 / $bin_size}]} {$bin <= $x2 / $bin_size} {incr bin} {
+        if {![dict exists $changed_boxes $bin]} {
+            continue
+        }
+        foreach area [dict get $changed_boxes $bin] {
+            lassign $area ax1 ay1 ax2 ay2
+            if {$x1 < $ax2 && $x2 > $ax1 && $y1 < $ay2 && $y2 > $ay1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Held and released nets
+set iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set held {}
+set to_route 0
+set over_cells 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr to_route
+        }
+        continue
+    }
+    set shapes {}
+    set release [dict exists $released [$net getName]]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list $via [$point getX] [$point getY]]
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            if {!$release && [over_changed_cell $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set release 1
+                incr over_cells
+            }
+        }
+    }
+    if {$release} {
+        odb::dbWire_destroy $wire
+        incr to_route
+        continue
+    }
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        if {[llength $shape] == 3} {
+            lassign $shape via x y
+            odb::dbSBox_create $special_wire $via $x $y NONE
+        } else {
+            lassign $shape layer x1 y1 x2 y2
+            odb::dbSBox_create $special_wire $layer $x1 $y1 $x2 $y2 NONE
+        }
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $special_wire]
+}
+puts "ECO: attempt $attempt routes $to_route nets ($over_cells over changed cells,\
+    [dict size $released] released before) and holds [llength $held]"
+
+# Routing
+set_thread_count $::env(NUM_CORES)
 utl::teeStringBegin
 set failed [catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
@@ -17,39 +140,78 @@ set failed [catch {
 } message]
 set route_log [utl::teeStringEnd]
 
-# Pins without access point
-if {$failed} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![string match *DRT-1231* $route_log] || [llength $pins] == 0} {
-        utl::error FLW 970 "ECO: detailed routing failed in attempt $attempt: $message"
+# Nets to release for the next attempt
+proc release_and_retry {names reason} {
+    global attempt block held release_file retry released
+    set held_names [dict create]
+    foreach item $held {
+        dict set held_names [[lindex $item 0] getName] 1
     }
-    foreach {line pin_name} $pins {
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            utl::error FLW 971 "ECO: no net found for $pin_name, which has no access point."
+    set new {}
+    foreach name $names {
+        if {[dict exists $held_names $name] && ![dict exists $released $name]} {
+            dict set released $name 1
+            lappend new $name
         }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "ECO: attempt $attempt stopped at $pin_name, net [$net getName] loses its wires"
     }
-    write_db $::env(RESULTS_DIR)/eco_repaired.odb
+    if {[llength $new] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+        utl::error FLW 981 "ECO: detailed routing failed in attempt $attempt ($reason), no held net left to release."
+    }
+    set stream [open $release_file w]
+    puts $stream [join [dict keys $released] \n]
+    close $stream
     close [open $retry w]
+    puts "ECO: attempt $attempt ended with $reason, [llength $new] held nets released for the next attempt"
     exit
+}
+
+if {$failed} {
+    if {![string match *DRT-1231* $route_log]} {
+        utl::error FLW 982 "ECO: detailed routing failed in attempt $attempt: $message"
+    }
+    set names {}
+    foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend names [[$iterm getNet] getName]
+        }
+    }
+    release_and_retry $names "pins without access point"
 }
 
 set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
 if {[llength $counts] == 0} {
-    utl::error FLW 972 "ECO: the detailed router reported no violation count."
+    utl::error FLW 983 "ECO: the detailed router reported no violation count."
 }
 set violations [lindex $counts end]
 puts "ECO: detailed routing ended with $violations violations in attempt $attempt"
 if {$violations > 0} {
-    utl::error FLW 973 "ECO: $violations routing violations remain (eco_route_drc.rpt)."
+    set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    release_and_retry [lmap name $names {string range $name 4 end}] "$violations violations"
+}
+
+# Held nets get their own wires back
+foreach item $held {
+    lassign $item net wire special_wire
+    odb::dbSWire_destroy $special_wire
+    $net clearSpecial
+    $wire attach $net
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    utl::error FLW 984 "ECO: $unrouted nets have no wires after routing."
 }
 set record [open $::env(RESULTS_DIR)/eco_record.txt a]
 puts $record [list change routing_attempts $attempt]
+puts $record [list change routed_nets $to_route]
 close $record
 
 # Fill and supply

@@ -51,7 +51,8 @@ flow-final: flow-route
 # detailed routing of the nets that lost their wires (flow/eco_route.tcl, started
 # again after a pin without access point), and the final report and GDS, where
 # flow/eco_report.tcl adds the table of figures before and after. The routing step
-# needs about as much memory as the base detailed route, so it must run alone.
+# holds untouched nets as special wiring. On run m3c it routed 1,251 nets clean in
+# 18.5 minutes with a 29.9 GB peak, and then crashed writing its result (runs/m3c.rst).
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/barbtail_dpa/eco
 FLOW_ECO = $(ORFS) FLOW_VARIANT=eco
 
@@ -79,6 +80,8 @@ export ECO_HOLD_BUFFER_PERCENT ?= 0.2
 # violations, so a few more than the base route's twelve cost little.
 export ECO_ROUTE_END_ITERATION ?= 12
 export ECO_ROUTE_ATTEMPTS ?= 3
+# Held nets with wires within this distance of a changed cell are routed again (um)
+export ECO_ROUTE_HALO ?= 0.1
 # ECO_STOP_BEFORE_ROUTE=1 ends flow-eco after the repair, and flow-eco-route goes on.
 ECO_STOP_BEFORE_ROUTE ?= 0
 
@@ -101,7 +104,7 @@ flow-eco: $(FLOW_ECO_BASE)
 flow-eco-route:
 	@test -f $(ROUTE_ALLOCATOR) || { echo "flow-eco-route: $(ROUTE_ALLOCATOR) missing (Debian package libjemalloc2)"; exit 1; }
 	@[ -f $(FLOW_ECO_RESULTS)/eco_repaired.odb ] || { echo "flow-eco-route: no $(FLOW_ECO_RESULTS)/eco_repaired.odb (run flow-eco)"; exit 1; }
-	rm -f $(FLOW_ECO_RESULTS)/eco_routed.odb $(FLOW_ECO_RESULTS)/eco_route.retry
+	rm -f $(FLOW_ECO_RESULTS)/eco_routed.odb $(FLOW_ECO_RESULTS)/eco_route.retry $(FLOW_ECO_RESULTS)/eco_release.txt
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 		ECO_ROUTE_ATTEMPT=$$attempt LD_PRELOAD=$(ROUTE_ALLOCATOR) $(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_eco_route_$$attempt run || exit 1; \
