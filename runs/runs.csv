@@ -16,3 +16,4 @@ m2c,4ccb547 with the tree walk fix of 3ee9f3f; routed in a clone of 8c3f0e2; tre
 m2d,8ef0c89 (synthesis keeping RTL registers; new power grid),global route (clean); first router iteration three times to measure memory (47820 violations; peak 44.7 GB; 3.4 GB after it on jemalloc); not routed,+6.2 ps (SS after the tree),0 ps,+6.8 ps (after the tree),0 (global route; 1526847 um),47820 router violations after iteration 1 (stopped),143282 cells synthesized
 m3a,2c1948f (pinned outline; port buffers and test_mode repair before the tree; SDFHx2-x4 allowed; 20 ps setup and input hold margins; one site of cell padding); trace delay nets renamed on the final database,GDS (detailed route clean after 8 iterations; 2 h 9 min; peak 47.2 GB); second full sign-off run SIGNOFF OPEN with 24 classes passed (slack; clocks; electrical open),-56.1 ps (func SS; 70 endpoints),-0.72 ns,-11.9 ps (FF; 21 endpoints),0 (global route; 1630509 um),0 router violations,22896 um2 cells + 11619 um2 macros
 m3b,eb69397 (flow of m3a with the tap-region core tree; run again from synthesis on a new machine); ECO stage of 5c99461 repaired but its route stopped,GDS (detailed route clean after 6 iterations; 2 h 29 min; peak 47.6 GB); full sign-off run SIGNOFF OPEN with 25 classes passed (slack; clocks; electrical open),-27.9 ps (func SS; 91 endpoints),-0.71 ns,-10.3 ps (FF; 21 endpoints),0 (global route; 1631806 um),0 router violations,22973 um2 cells + 11619 um2 macros
+m3c,b0daa04 (flow of m3b with test clock mux sizing and clock gate cloning; restarted from m3b placement); ECO of the same commit with the held-net ECO route,GDS (detailed route clean after 9 iterations; 2 h 18 min; peak 47.7 GB); ECO route clean after 7 iterations in 18.5 min (peak 29.9 GB) but the router crashed writing the database,-31.0 ps (func SS; 82 endpoints; flow extraction before the ECO),not read,-8.8 ps (FF; 18 endpoints; flow extraction),0 (global route; 1632396 um),0 router violations,not read

@@ -9,33 +9,35 @@ capture engine's 512-bit trace bus passes through the block in two pipeline
 stages. The block is one flat level, `barbtail_dpa`, in ASAP7 at 1.0 GHz, with
 12 streams (`NUM_STREAMS`), 22 SRAM macros, six clock domains and scan.
 
-![Routed layout, run m3b](runs/m3b_routed.png)
+![Routed layout, run m3c](runs/m3c_routed.png)
 
-The picture is the routed block of run `m3b` (the flow's routing view): the
+The picture is the routed block of run `m3c` (cells coloured by unit): the
 trace bus crosses north to south in the middle third on M4 to M7, and the
 macro columns stand at the west and east edges.
 
 **Status: not signed off.** RTL freeze is declared with the RTL of commit
 473db51 (the spill memory of design review rows 20 to 22). Later RTL changes
-need a reason from a report, a review or a failing test. The latest routed
-run is `m3b` (the flow of commit eb69397, runs/m3b.rst), a run of the same
-flow as `m3a` with the tap-region core tree, made again from synthesis
-because the machine that held m3a's database was replaced. Its detailed
-route was clean after six iterations in 2 h 29 min, and a full `signoff run
---record` on its final database gave **SIGNOFF OPEN**: 25 classes passed (drc, lvs, routing,
-gatesim, macros, ir, rtl, equiv, crossings and the constraint group among them),
-and slack, clocks and electrical open. The hand-off views
-(`make handoff`) were built from the same database and every read-back
-passed. The ECO stage repaired setup, hold and slew on the same extraction
-(which sign-off's equals), but its detailed route walks the whole block and
-was stopped, so no ECO database was signed off. Two tree changes made after
-m3b (test clock mux sizing, commit 5c99461, and clock gate cloning, commit
-63f02c6) are measured on its placed database only. Figures below name their
-run and commit. CI on a clean clone of commit 7f7dae0 with an empty HOME and
-nothing else on the machine gave 5 passed, 0 failed in 22 min 21 s, over the
-20 minutes aimed at. Its two legs share the 15 cores and take about the same
-time: the testbench leg 22.4 min (the mutant check alone 18 min) and the flow
-leg through global placement 20.8 min.
+need a reason from a report, a review or a failing test. The latest full
+sign-off is of run `m3b` (the flow of commit eb69397, runs/m3b.rst):
+**SIGNOFF OPEN**, 25 classes passed (drc, lvs, routing, gatesim, macros, ir,
+rtl, equiv, crossings and the constraint group among them), and slack,
+clocks and electrical open. The hand-off views (`make handoff`) were built
+from that database and every read-back passed. The latest routed run is
+`m3c` (the flow of commit b0daa04, runs/m3c.rst), with the test clock mux
+sizing and clock gate cloning: detailed route clean in 2 h 18 min, the trace
+clock under the insertion cap, and the core clock at 392.9 ps against 350 ps
+at SS. Its full sign-off run was started after the figures here were written.
+The ECO stage now routes only the changed nets and those over changed cells,
+holding the others as special wiring, and its route was clean in 18.5
+minutes on m3c, but the router crashes while writing its result to the
+database, so no ECO database has been signed off. Clock gate clustering in
+pairs (commit 0d43035) is measured on m3c's placement only. Figures below
+name their run and commit. CI on a clean clone of commit 7f7dae0 with an
+empty HOME and nothing else on the machine gave 5 passed, 0 failed in
+22 min 21 s, and the CI of the last landing passed in 1,220 s, at the 20
+minutes aimed at. Its two legs share the 15 cores and take about the same
+time: the testbench leg (the mutant check alone 18 min) and the flow leg
+through global placement (synthesis alone 8.7 min).
 
 ## Targets against results
 
@@ -52,7 +54,7 @@ leg through global placement 20.8 min.
 | Starting utilization, outline | 52%, 3:2, die at most 68,000 um2 | 52.13% starting, 54.44% final; core 308.83 x 205.74 um, die 67,809 um2, pinned in the flow configuration | `m3b`, `make check-utilization`, floorplan check |
 | SLVT share | at most 25% | 8.6% of cells in the final database | `m3b`, `make check-vt` |
 | Gray pointers | 800 ps, 150 ps spread | at most 123.3 ps and 22.1 ps spread at SS, 61.6 ps and 10.4 ps at FF (routed parasitics, one extraction) | `m3b`, `make check-gray`, `make handoff` |
-| Clock insertion and skew | 350 ps, 80 ps | routed, at SS: core 402.7 ps and 66.8 ps, trace 434.9 ps and 93.1 ps, open; lanes at most 182.6 ps and 47.8 ps; at FF every clock met (core 292.6 ps, 52.0 ps); on m3b's placement the mux sizing and gate cloning take the clock report at SS from 512.9 to 464.5 ps (core, skew 122.1 to 70.9 ps) and 462.8 to 373.9 ps (trace), not yet routed | `m3b`, `make check-clocks` |
+| Clock insertion and skew | 350 ps, 80 ps | routed, at SS: core 392.9 ps and 59.7 ps, open; trace 339.4 ps and 96.7 ps skew, open; lanes at most 159.7 ps and 47.3 ps; at FF every clock met (core 278.0 ps, 42.6 ps); gate clustering in pairs takes the trace clock report at SS from 373.9 / 96.6 ps to 348.3 / 56.3 ps on m3c's placement, not yet routed | `m3c` on b0daa04, `make check-clocks` |
 | Scan chains | 16, longest about 2,100 flops | 16 stitched, longest 2,075 flops; shift simulation passes through all 16 chains of the final netlist (2,331 shift cycles) | `m3b`, `make check-scan`, `make check-floorplan` |
 | No control output unknown after reset | four-state simulation | passes | `make check-reset-x` on the RTL of 473db51, with m3b's checks |
 | Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89; m3a 0.91% on VDD and 0.96% on VSS | `m3b`, sign-off |
