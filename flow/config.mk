@@ -95,8 +95,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
 # buffer drove a stage-1 gate at the top edge and a stage-2 gate at the bottom (113 um
 # of average sink wire). On the placed database of run m3c this took the trace clock
 # at SS from 373.9 ps and 96.6 ps of skew to 348.3 ps and 56.3 ps in the clock report.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-	-macro_clustering_size 2 -macro_clustering_max_diameter 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -macro_clustering_size 2 -macro_clustering_max_diameter 30
 # Planned core tree (cts_core_tree.tcl): registers per leaf and the largest spread of a
 # leaf (width plus height in um), nodes per first- and second-level branch, trunk and arm
 # repeater spacing in um, halvings of the core down to the taps (0 groups the nodes by
