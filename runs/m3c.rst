@@ -149,7 +149,20 @@ database.
 Sign-off
 --------
 
-A full ``signoff run --record`` on the flow's final database was started
-after this record was written; its result is not part of this record.
+A full ``signoff run --record`` on the flow's final database (-j 8, 53 min)
+gave SIGNOFF OPEN with 25 classes passed, among them drc, lvs, routing,
+gatesim, equiv, crossings and ir. Open::
+
+    fail setup/func/SS: -0.030965 ns, u_front.u_stream_router.g_queue[0].issue_stream[3]$_DFF_P_/QN to u_front.u_stream[10].u_stream_buffer.u_buffer.u_macro/addr_in[5]; 82 of 52995 endpoints miss
+    fail hold/func/FF: -0.008765 ns, u_trace.g_group[1].stage2_word[28]$_DFF_P_/QN to u_trace.g_group[0].stage2_word[12]$_DFF_P_/SI; 18 of 52867 endpoints miss
+    fail hold/shift/FF: -0.016443 ns, u_lane[1].u_path.u_rx.flags_array[40]$_DFFE_PP_/QN to u_lane[1].u_path.u_drain.word_empty[0]$_DFFE_PP_/D; 19 of 52867 endpoints miss
+    fail slew/func/SS: 134 pins over; worst input1150/A 0.4672 ns (at most 0.32)
+    fail slew/func/TT: 80.628 ps (at most 60), u_front.u_stream_router.g_merge[6].g_used.data_reg[29]$_DFF_P_/CLK; 26 of 25550 pins over
+
+Setup and func hold equal the ECO session's figures before repair. The clock
+slew at TT fell from 38 pins (81.9 ps) to 26 (80.6 ps). ``make checks`` on the
+same database passed everything but the clock caps at SS (reset, Gray at most
+123.3 ps and 23.0 ps of spread at SS, utilization 54.42%, SLVT share, scan
+through 16 chains in 2,331 shift cycles, lane latency 10.35 ns, floorplan).
 
 .. image:: m3c_routed.png

@@ -26,7 +26,7 @@ from that database and every read-back passed. The latest routed run is
 `m3c` (the flow of commit b0daa04, runs/m3c.rst), with the test clock mux
 sizing and clock gate cloning: detailed route clean in 2 h 18 min, the trace
 clock under the insertion cap, and the core clock at 392.9 ps against 350 ps
-at SS. Its full sign-off run was started after the figures here were written.
+at SS. Its full `signoff run --record` gave **SIGNOFF OPEN**, 25 classes passed, with slack (setup -31.0 ps, hold at FF -16.4 ps), clocks (clock slew 80.6 ps at TT on 26 pins) and electrical (134 slew pins at SS) open.
 The ECO stage now routes only the changed nets and those over changed cells,
 holding the others as special wiring, and its route was clean in 18.5
 minutes on m3c, but the router crashes while writing its result to the
