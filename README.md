@@ -17,12 +17,12 @@ macro columns stand at the west and east edges.
 
 **Status: not signed off.** RTL freeze is declared with the RTL of commit
 473db51 (the spill memory of design review rows 20 to 22). Later RTL changes
-need a reason from a report, a review or a failing test. The latest full
-sign-off is of run `m3b` (the flow of commit eb69397, runs/m3b.rst):
-**SIGNOFF OPEN**, 25 classes passed (drc, lvs, routing, gatesim, macros, ir,
-rtl, equiv, crossings and the constraint group among them), and slack,
-clocks and electrical open. The hand-off views (`make handoff`) were built
-from that database and every read-back passed. The latest routed run is
+need a reason from a report, a review or a failing test. Run `m3b` (the flow
+of commit eb69397, runs/m3b.rst) gave **SIGNOFF OPEN** with 25 classes passed
+(drc, lvs, routing, gatesim, macros, ir, rtl, equiv, crossings and the
+constraint group among them), and slack, clocks and electrical open. The
+hand-off views (`make handoff`) were built from that database and every
+read-back passed. The latest routed run is
 `m3c` (the flow of commit b0daa04, runs/m3c.rst), with the test clock mux
 sizing and clock gate cloning: detailed route clean in 2 h 18 min, the trace
 clock under the insertion cap, and the core clock at 392.9 ps against 350 ps
