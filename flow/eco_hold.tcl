@@ -81,6 +81,92 @@ if {$over_limit > 0} {
 set_case_analysis 0 $test_mode
 puts "ECO: $over_limit pins over the slew or capacitance limit before the repair"
 
+# Clock leaf nets with far sinks
+# Sign-off bounds the slew at clock pins (60 ps at TT). On run m3c it read up to
+# 80.6 ps on 26 sinks of four leaf nets, each at the far end of a long leaf wire: the
+# leaf buffer's own output slew was 21 ps, and 26.5 ps of wire delay followed it.
+# Each net with a sink over ECO_CLOCK_SLEW at SS gets a second buffer of its leaf
+# buffer's cell, driven from the leaf buffer's own input and placed at the centroid
+# of the far sinks, which it then drives. The sinks stay the same number of stages
+# from the root; the far ones lose the long wire.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set far_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        set net [get_nets -of_objects $pin]
+        dict lappend far_nets [get_full_name $net] $pin
+    }
+}
+proc sink_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set clock_splits 0
+dict for {net_name over_pins} $far_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        utl::error FLW 993 "ECO: clock net $net_name is not in the database."
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts "ECO: clock net $net_name has [llength $over_pins] sinks over $clock_slew_limit ps and no leaf buffer to split"
+        continue
+    }
+    set leaf [$driver getInst]
+    set input_net [[$leaf findITerm A] getNet]
+    # Two groups: the sinks nearest the leaf buffer, and those nearest the centroid of
+    # the far ones, found again until the groups settle
+    lassign [sink_point $driver] x0 y0
+    set far_point [sink_point [[$block findITerm [get_full_name [lindex $over_pins 0]]]]]
+    for {set round 0} {$round < 8} {incr round} {
+        lassign $far_point x1 y1
+        set far_group {}
+        set sx 0
+        set sy 0
+        foreach iterm $sinks {
+            lassign [sink_point $iterm] x y
+            if {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0)} {
+                lappend far_group $iterm
+                incr sx $x
+                incr sy $y
+            }
+        }
+        if {[llength $far_group] == 0} {
+            break
+        }
+        set far_point [list [expr {$sx / [llength $far_group]}] [expr {$sy / [llength $far_group]}]]
+    }
+    if {[llength $far_group] == 0 || [llength $far_group] == [llength $sinks]} {
+        puts "ECO: clock net $net_name: no split of its [llength $sinks] sinks"
+        continue
+    }
+    set name eco_clock_split_$clock_splits
+    set inst [odb::dbInst_create $block [$leaf getMaster] $name]
+    set split_net [odb::dbNet_create $block ${name}_net]
+    $split_net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $split_net
+    foreach iterm $far_group {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    lassign $far_point x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    puts "ECO: clock net $net_name split, [llength $far_group] of [llength $sinks] sinks to $name\
+        at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+    incr clock_splits
+}
+puts "ECO: [dict size $far_nets] clock nets with sinks over $clock_slew_limit ps at SS, $clock_splits split"
+
 # Setup by sizing alone
 # A buffer or a pin swap would change nets of cells that otherwise stay.
 if {[worst_slack -corner slow -max] < $::env(ECO_SETUP_MARGIN)} {
@@ -121,6 +207,46 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
+
+# Shift-mode hold
+# flow/eco_shift_hold.tcl listed the data pins short of hold in shift mode on the
+# routed database. A pin that the functional constraints also time to within 10 ps
+# was repaired above; any other (a crossing that functional mode leaves untimed for
+# hold) gets a hold cell at its pin where its setup slack at SS leaves room.
+set shift_list $::env(RESULTS_DIR)/eco_shift_hold.txt
+if {![file exists $shift_list]} {
+    utl::error FLW 992 "ECO: no shift-mode hold list $shift_list."
+}
+set stream [open $shift_list]
+set shift_cells 0
+set shift_listed 0
+while {[gets $stream line] >= 0} {
+    lassign $line name shift_slack
+    incr shift_listed
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 992 "ECO: shift-mode hold pin $name is not in the database."
+    }
+    set hold_path [find_timing_paths -to $pin -path_delay min -scenes $::env(CORNERS)]
+    set hold [expr {[llength $hold_path] ? [get_property $hold_path slack] : 1e6}]
+    if {$hold < 10} {
+        puts "ECO: shift-mode pin $name ([format %.1f $shift_slack] ps) left to the functional repair,\
+            which times it to [format %.1f $hold] ps"
+        continue
+    }
+    set setup_path [find_timing_paths -to $pin -path_delay max -scenes slow]
+    set setup [expr {[llength $setup_path] ? [get_property $setup_path slack] : 1e6}]
+    if {$setup < 100} {
+        puts "ECO: no shift-mode hold cell at $name ([format %.1f $shift_slack] ps), whose setup slack at SS is [format %.1f $setup] ps"
+        continue
+    }
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name eco_shift_hold_$shift_cells -net_name eco_shift_hold_net_$shift_cells
+    puts "ECO: shift-mode hold cell at $name ([format %.1f $shift_slack] ps in shift mode)"
+    incr shift_cells
+}
+close $stream
+puts "ECO: $shift_cells hold cells for $shift_listed pins short in shift mode"
 
 # Only new and grown cells are legalised
 # Every other cell stays where it was routed, a resized one too when it is no wider.
@@ -234,7 +360,7 @@ dict for {name value} $repaired {
     puts $record [list repair $name $value]
 }
 set nets_to_route [dict size $touched]
-foreach name {added_cells resized_cells moved_cells swapped_cells nets_to_route rerouted} {
+foreach name {added_cells resized_cells moved_cells swapped_cells shift_cells nets_to_route rerouted} {
     puts $record [list change $name [set $name]]
 }
 close $record

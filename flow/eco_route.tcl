@@ -1,4 +1,4 @@
-# Detailed routing session of the ECO
+# Detailed routing session of the ECO, a scratch session read from DEF
 # Only nets without wires are routed. Every other routed net is held as special
 # wiring, its shapes copied as rectangles, which the router takes as fixed and never
 # visits, so a patch of a few hundred nets routes in minutes rather than in a walk
@@ -6,8 +6,18 @@
 # again too, because the cell's new pins may lie under them. A run that ends with a
 # violation against a held net, or stops at a pin without access point, releases
 # those nets as well, and flow-eco starts this session again.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_repaired.odb 6_1_fill.sdc
+# The session reads the DEF and guides of flow/eco_route_export.tcl: in a session of
+# the database itself, the router crashed writing its result (runs m3b and m3c). The
+# wiring of the routed nets is written out, and flow/eco_route_splice.tcl puts it
+# into the repaired database.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/eco_scratch.def
+source $::env(FLOW_SCRIPTS_DIR)/global_route_layers.tcl
+read_guides $::env(RESULTS_DIR)/eco_scratch.guide
 set block [ord::get_db_block]
 set attempt $::env(ECO_ROUTE_ATTEMPT)
 set retry $::env(RESULTS_DIR)/eco_route.retry
@@ -128,6 +138,17 @@ foreach net [$block getNets] {
     $net setSpecial
     lappend held [list $net $wire $special_wire]
 }
+set without_guides {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend without_guides [$net getName]
+    }
+}
+if {[llength $without_guides] > 0} {
+    utl::error FLW 986 "ECO: [llength $without_guides] nets to route have no guides,\
+        for example [lrange $without_guides 0 4]."
+}
 puts "ECO: attempt $attempt routes $to_route nets ($over_cells over changed cells,\
     [dict size $released] released before) and holds [llength $held]"
 
@@ -192,12 +213,14 @@ if {$violations > 0} {
     release_and_retry [lmap name $names {string range $name 4 end}] "$violations violations"
 }
 
-# Held nets get their own wires back
-foreach item $held {
-    lassign $item net wire special_wire
-    odb::dbSWire_destroy $special_wire
-    $net clearSpecial
-    $wire attach $net
+# Wiring of the routed nets, as the decoder gives it, with each net's shapes for the
+# splice session to compare against. The router writes paths, points, vias and
+# patches; any other item of the wire code stops the ECO.
+set routed_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend routed_nets $net
+    }
 }
 set unrouted 0
 foreach net [$block getNets] {
@@ -209,13 +232,15 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
     utl::error FLW 984 "ECO: $unrouted nets have no wires after routing."
 }
+
+source $::env(FLOW_SCRIPTS_DIR)/eco_wire_codec.tcl
+set stream [open $::env(RESULTS_DIR)/eco_wires.txt w]
+foreach net $routed_nets {
+    puts $stream [list net [$net getName] [wire_items [$net getWire]] [net_shapes [$net getWire]]]
+}
+close $stream
+puts "ECO: wiring of [llength $routed_nets] routed nets written"
 set record [open $::env(RESULTS_DIR)/eco_record.txt a]
 puts $record [list change routing_attempts $attempt]
 puts $record [list change routed_nets $to_route]
 close $record
-
-# Fill and supply
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/eco_routed.odb
