@@ -35,12 +35,13 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Full sign-off: the flow to GDS, every check of the sign-off command, then our
-# own scripts. It takes hours and runs outside continuous integration.
-signoff: flow-final
+# Full sign-off: the flow to GDS, the ECO stage on the routed database, every check
+# of the sign-off command and then our own scripts, both on the ECO's database. It
+# takes hours and runs outside continuous integration.
+signoff: flow-eco-final
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \
-	$(MAKE) --no-print-directory -k checks || failed=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_VARIANT=eco || failed=1; \
 	exit $$failed
 
 signoff-run:

@@ -1558,11 +1558,13 @@ them four at a time up to 84 um apart. The trace clock's eight stage-1 gates
 lie along the north side of the trace banks and its eight stage-2 gates along
 the south side, and on the placement of run m3c one leaf buffer drove a gate
 at each side (113 um of average sink wire, 53 ps of wire delay and 168 ps of
-slew at SS into the far gate). Gates are therefore clustered in pairs at most
-30 um apart (``CTS_ARGS`` in the flow configuration), which took the trace
-clock at SS from 373.9 ps and 96.6 ps of skew to 348.3 ps and 56.3 ps in the
-clock report on that placement. Single gates (a cluster size of one) crashed
-the tree builder.
+slew at SS into the far gate). Clustering the gates in pairs at most 30 um
+apart took the trace clock at SS from 373.9 ps and 96.6 ps of skew to
+348.3 ps and 56.3 ps in the clock report on that placement. No routed run has
+used it yet, so the flow as it stands leaves the tree builder's default (the
+arguments are kept beside ``CTS_BUF_LIST`` in the flow configuration), and
+the trace skew of the routed database is the default's. Single gates (a
+cluster size of one) crashed the tree builder.
 
 The tree builder balances the 16 gated trace banks among themselves but not
 against the four ungated trace registers (the two valid stages and the reset

@@ -90,12 +90,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # placed design of a318a84 they took core insertion at SS from 334-495 ps to 296-426 ps
 # and hold buffers from 8,049 to 6,797 (LVT before).
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-# Clock gates in pairs at most 30 um apart. The tree builder takes the trace clock's 16
-# gates as macro sinks and clustered them four at a time up to 84 um apart, so one leaf
-# buffer drove a stage-1 gate at the top edge and a stage-2 gate at the bottom (113 um
-# of average sink wire). On the placed database of run m3c this took the trace clock
-# at SS from 373.9 ps and 96.6 ps of skew to 348.3 ps and 56.3 ps in the clock report.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -macro_clustering_size 2 -macro_clustering_max_diameter 30
+# Clock gates in pairs at most 30 um apart (not in this flow yet): the tree builder
+# takes the trace clock's 16 gates as macro sinks and clustered them four at a time up
+# to 84 um apart, so one leaf buffer drove a stage-1 gate at the top edge and a
+# stage-2 gate at the bottom (113 um of average sink wire). On the placed database of
+# run m3c the tree builder's arguments below took the trace clock at SS from 373.9 ps
+# and 96.6 ps of skew to 348.3 ps and 56.3 ps in the clock report; the routed run that
+# would confirm it is still to come, and the flow here runs without it:
+#   CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+#              -macro_clustering_size 2 -macro_clustering_max_diameter 30
 # Planned core tree (cts_core_tree.tcl): registers per leaf and the largest spread of a
 # leaf (width plus height in um), nodes per first- and second-level branch, trunk and arm
 # repeater spacing in um, halvings of the core down to the taps (0 groups the nodes by

@@ -18,10 +18,18 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-eco flow-eco-route handoff flow-elapsed flow-constraints ci-place ci-early ci-floorplan ci-flow
+.PHONY: flow-restamp flow-eco-final flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-eco flow-eco-route handoff flow-elapsed flow-constraints ci-place ci-early ci-floorplan ci-flow
 
 # Stages, each restarting from the database of the one before
-flow-synth:
+# The flow's make redoes a stage when an input is newer than its result. Dates are
+# first set back on files whose content is unchanged since the last finished flow
+# (scripts/stamps.py), so that a fresh clone over the same build folder redoes only
+# what changed, and a finished flow records them again.
+FLOW_STAMPS = $(FLOW_WORK)/stamps.txt
+flow-restamp:
+	python3 scripts/stamps.py restore $(FLOW_STAMPS)
+
+flow-synth: flow-restamp
 	$(ORFS) synth
 
 flow-floorplan: flow-synth
@@ -45,14 +53,19 @@ flow-route: flow-cts
 # Fill, GDS and the final report
 flow-final: flow-route
 	$(ORFS) finish
+	python3 scripts/stamps.py save $(FLOW_STAMPS)
 
 # ECO on the routed database, as the flow variant eco
-# Its steps run on a copy of the filled base database: the repair (flow/eco_hold.tcl),
+# Its steps run on a copy of the filled base database: hold in shift mode
+# (flow/eco_shift_hold.tcl), the repair (flow/eco_hold.tcl),
 # detailed routing of the nets that lost their wires (flow/eco_route.tcl, started
 # again after a pin without access point), and the final report and GDS, where
 # flow/eco_report.tcl adds the table of figures before and after. The routing step
-# holds untouched nets as special wiring. On run m3c it routed 1,251 nets clean in
-# 18.5 minutes with a 29.9 GB peak, and then crashed writing its result (runs/m3c.rst).
+# holds untouched nets as special wiring, in a scratch session read from DEF
+# (flow/eco_route_export.tcl), and its wiring is spliced into the repaired database
+# (flow/eco_route_splice.tcl): in a session of the database itself, the router
+# routed 1,251 nets of run m3c clean in 18.5 minutes and then crashed writing its
+# result (runs/m3c.rst).
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/barbtail_dpa/eco
 FLOW_ECO = $(ORFS) FLOW_VARIANT=eco
 
@@ -76,6 +89,10 @@ export ECO_SLEW_MARGIN ?= 10
 # At most 0.2% of the instances (about 290) as hold buffers. The routing step grows
 # with every net it has to route, and more than this means the margin is wrong.
 export ECO_HOLD_BUFFER_PERCENT ?= 0.2
+# Clock pins over this slew at SS (ps) have their leaf net split. Sign-off bounds the
+# clock slew at TT to 60 ps; on run m3c's extraction the pins at 60.5 to 61.6 ps at TT
+# read 64.8 to 67.9 ps at SS, so 55 ps at SS keeps about 5 ps at TT.
+export ECO_CLOCK_SLEW ?= 55
 # The router's first iteration walks the whole block, later ones only the areas with
 # violations, so a few more than the base route's twelve cost little.
 export ECO_ROUTE_END_ITERATION ?= 12
@@ -93,6 +110,8 @@ flow-eco: $(FLOW_ECO_BASE)
 	rm -f $(FLOW_ECO_RESULTS)/eco_*
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
+	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_eco_shift_hold run
+	@[ -f $(FLOW_ECO_RESULTS)/eco_shift_hold.txt ] || { echo "flow-eco: the shift-mode timing wrote no list"; exit 1; }
 	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_repair run
 	@[ -f $(FLOW_ECO_RESULTS)/eco_repaired.odb ] || { echo "flow-eco: the repair wrote no database"; exit 1; }
 	@if [ "$(ECO_STOP_BEFORE_ROUTE)" = 1 ]; then \
@@ -101,15 +120,33 @@ flow-eco: $(FLOW_ECO_BASE)
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-eco-route; \
 	fi
 
+# The ECO's final database, redone when the routed database, an ECO script, the
+# constraints or the flow settings change (dates restored by content, see above)
+FLOW_ECO_FINAL = $(FLOW_ECO_RESULTS)/6_final.odb
+FLOW_ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(wildcard flow/eco_*.tcl) flow/clock_muxes.tcl \
+	flow/global_route_layers.tcl $(wildcard constraints/*.sdc) flow/flow.mk flow/config.mk
+$(FLOW_ECO_FINAL): $(FLOW_ECO_INPUTS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-eco FLOW_ECO_BASE=
+
+flow-eco-final: flow-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_ECO_FINAL)
+	python3 scripts/stamps.py save $(FLOW_STAMPS)
+
 flow-eco-route:
 	@test -f $(ROUTE_ALLOCATOR) || { echo "flow-eco-route: $(ROUTE_ALLOCATOR) missing (Debian package libjemalloc2)"; exit 1; }
 	@[ -f $(FLOW_ECO_RESULTS)/eco_repaired.odb ] || { echo "flow-eco-route: no $(FLOW_ECO_RESULTS)/eco_repaired.odb (run flow-eco)"; exit 1; }
-	rm -f $(FLOW_ECO_RESULTS)/eco_routed.odb $(FLOW_ECO_RESULTS)/eco_route.retry $(FLOW_ECO_RESULTS)/eco_release.txt
+	rm -f $(FLOW_ECO_RESULTS)/eco_routed.odb $(FLOW_ECO_RESULTS)/eco_route.retry $(FLOW_ECO_RESULTS)/eco_release.txt \
+		$(FLOW_ECO_RESULTS)/eco_scratch.def $(FLOW_ECO_RESULTS)/eco_scratch.guide $(FLOW_ECO_RESULTS)/eco_wires.txt
+	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route_export.tcl RUN_LOG_NAME_STEM=6_eco_route_export run
+	@[ -f $(FLOW_ECO_RESULTS)/eco_scratch.guide ] || { echo "flow-eco-route: the export session wrote no guides"; exit 1; }
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+		rm -f $(FLOW_ECO_RESULTS)/eco_route.retry; \
 		ECO_ROUTE_ATTEMPT=$$attempt LD_PRELOAD=$(ROUTE_ALLOCATOR) $(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_eco_route_$$attempt run || exit 1; \
 		[ -f $(FLOW_ECO_RESULTS)/eco_route.retry ] || break; \
 	done
+	@[ -f $(FLOW_ECO_RESULTS)/eco_wires.txt ] || { echo "flow-eco-route: no routed wiring after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
+	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route_splice.tcl RUN_LOG_NAME_STEM=6_eco_route_splice run
 	cp $(FLOW_ECO_RESULTS)/eco_routed.odb $(FLOW_ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_ECO) POST_FINAL_REPORT_TCL=$(CURDIR)/flow/eco_report.tcl do-6_report do-gds
 

@@ -3,9 +3,10 @@ include = "signoff/barbtail_dpa.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's routed database; -D variant=eco judges the ECO stage's (make flow-eco)
+# The ECO stage's database (make flow-eco-final), the block as handed off;
+# -D variant=base judges the flow's routed database before the ECO
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/barbtail_dpa/base/1_2_yosys.v"
