@@ -103,8 +103,8 @@ proc sink_point {iterm} {
 }
 set clock_splits 0
 dict for {net_name over_pins} $far_nets {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [lindex $over_pins 0]]]
+    if {$net eq "NULL" || $net eq ""} {
         utl::error FLW 993 "ECO: clock net $net_name is not in the database."
     }
     set driver ""
@@ -125,7 +125,7 @@ dict for {net_name over_pins} $far_nets {
     # Two groups: the sinks nearest the leaf buffer, and those nearest the centroid of
     # the far ones, found again until the groups settle
     lassign [sink_point $driver] x0 y0
-    set far_point [sink_point [[$block findITerm [get_full_name [lindex $over_pins 0]]]]]
+    set far_point [sink_point [sta::sta_to_db_pin [lindex $over_pins 0]]]
     for {set round 0} {$round < 8} {incr round} {
         lassign $far_point x1 y1
         set far_group {}
