@@ -227,15 +227,19 @@ while {[gets $stream line] >= 0} {
     if {[llength $pin] != 1} {
         utl::error FLW 992 "ECO: shift-mode hold pin $name is not in the database."
     }
-    set hold_path [find_timing_paths -to $pin -path_delay min -scenes $::env(CORNERS)]
-    set hold [expr {[llength $hold_path] ? [get_property $hold_path slack] : 1e6}]
+    set hold 1e6
+    foreach path [find_timing_paths -to $pin -path_delay min -scenes $::env(CORNERS)] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+    }
     if {$hold < 10} {
         puts "ECO: shift-mode pin $name ([format %.1f $shift_slack] ps) left to the functional repair,\
             which times it to [format %.1f $hold] ps"
         continue
     }
-    set setup_path [find_timing_paths -to $pin -path_delay max -scenes slow]
-    set setup [expr {[llength $setup_path] ? [get_property $setup_path slack] : 1e6}]
+    set setup 1e6
+    foreach path [find_timing_paths -to $pin -path_delay max -scenes slow] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+    }
     if {$setup < 100} {
         puts "ECO: no shift-mode hold cell at $name ([format %.1f $shift_slack] ps), whose setup slack at SS is [format %.1f $setup] ps"
         continue
