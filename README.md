@@ -9,57 +9,65 @@ capture engine's 512-bit trace bus passes through the block in two pipeline
 stages. The block is one flat level, `barbtail_dpa`, in ASAP7 at 1.0 GHz, with
 12 streams (`NUM_STREAMS`), 22 SRAM macros, six clock domains and scan.
 
-![Routed layout, run m3c](runs/m3c_routed.png)
+![Routed layout, run m3c-eco](runs/m3c_eco_routed.png)
 
-The picture is the routed block of run `m3c` (cells coloured by unit): the
+The picture is the routed block of run `m3c-eco`, the ECO stage on run
+`m3c` (cells coloured by unit): the
 trace bus crosses north to south in the middle third on M4 to M7, and the
 macro columns stand at the west and east edges.
 
-**Status: not signed off.** RTL freeze is declared with the RTL of commit
-473db51 (the spill memory of design review rows 20 to 22). Later RTL changes
-need a reason from a report, a review or a failing test. Run `m3b` (the flow
-of commit eb69397, runs/m3b.rst) gave **SIGNOFF OPEN** with 25 classes passed
-(drc, lvs, routing, gatesim, macros, ir, rtl, equiv, crossings and the
-constraint group among them), and slack, clocks and electrical open. The
-hand-off views (`make handoff`) were built from that database and every
-read-back passed. The latest routed run is
-`m3c` (the flow of commit b0daa04, runs/m3c.rst), with the test clock mux
-sizing and clock gate cloning: detailed route clean in 2 h 18 min, the trace
-clock under the insertion cap, and the core clock at 392.9 ps against 350 ps
-at SS. Its full `signoff run --record` gave **SIGNOFF OPEN**, 25 classes passed, with slack (setup -31.0 ps, hold at FF -16.4 ps), clocks (clock slew 80.6 ps at TT on 26 pins) and electrical (134 slew pins at SS) open.
-The ECO stage now routes only the changed nets and those over changed cells,
-holding the others as special wiring, and its route was clean in 18.5
-minutes on m3c, but the router crashes while writing its result to the
-database, so no ECO database has been signed off. Clock gate clustering in
-pairs (commit 0d43035) is measured on m3c's placement only. Figures below
-name their run and commit. CI on a clean clone of commit 7f7dae0 with an
-empty HOME and nothing else on the machine gave 5 passed, 0 failed in
-22 min 21 s, and the CI of the last landing passed in 1,220 s, at the 20
-minutes aimed at. Its two legs share the 15 cores and take about the same
-time: the testbench leg (the mutant check alone 18 min) and the flow leg
-through global placement (synthesis alone 8.7 min).
+**Status: not signed off; release 1.0 not cut.** RTL freeze is declared
+with the RTL of commit 473db51 (the spill memory of design review rows 20 to
+22). Later RTL changes need a reason from a report, a review or a failing
+test.
+
+The routed database is run `m3c` (the flow of commit b0daa04, runs/m3c.rst).
+Its full sign-off gave **SIGNOFF OPEN**, 25 classes passed (drc, lvs,
+routing, gatesim, macros, ir, rtl, equiv, crossings and the constraint group
+among them), with slack (setup -31.0 ps, hold at FF -16.4 ps in shift),
+clocks (clock slew 80.6 ps at TT on 26 pins) and electrical (134 slew pins at
+SS) open. `make signoff` now also runs the ECO stage and judges its database.
+On commit 9c05e07, from a fresh clone over the build folder of m3c, it made
+run `m3c-eco` (runs/m3c_eco.rst): the ECO's router, in a scratch session read
+from DEF with the untouched nets held as special wiring, reported no
+violation, and its wiring was spliced back net by net. The run gave
+**SIGNOFF FAIL**, 23 classes passed. Electrical now passes at every corner
+(its pending row failed only for having nothing left to cover, and is
+removed), clock slew at TT fell to 70.7 ps on 10 pins and hold at FF to
+-6.4 ps. But setup is -41.5 ps (the slew repair buffered a critical fanout
+tree), hold at TT -2.2 ps on one endpoint, the core clock 441.2 ps and
+105.5 ps of skew at SS (187 clock nets routed again), and the routing and drc
+classes fail on 841 and 197 violations between routed and held nets, which
+the ECO's router did not check against special wiring. Each stands in
+`signoff/pending` with its cause.
+So m3c's routed database stays the cleanest; the hand-off views (`make
+handoff`) were built from m3c-eco and every read-back passed. Clock gate
+clustering in pairs is measured on m3c's placement only and is not in the
+flow yet. Figures below name their run and commit. The CI of commit 9c05e07 on a clean clone with an empty HOME passed, 6 passed and
+0 failed, in about 24 min while the ECO route ran beside it; the CI of the
+last landing before, alone on the machine, passed in 1,220 s.
 
 ## Targets against results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | routed: -27.9 ps on 91 endpoints (lane 0 parser into the stream router's spill-state tags), open; the ECO repair reaches +5.6 ps on the same extraction, not routed; m3a -56.1 ps | `m3b`, sign-off |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | routed: -31.0 ps on 82 endpoints (stream router queue into a stream buffer address), open; after the ECO -41.5 ps on 64 (lane 0 parser through a buffer that the ECO's slew repair added, into the spill-state tags) | `m3c` on b0daa04 and `m3c-eco` on 9c05e07, sign-off |
 | Lane and trace clocks, setup at SS | 2.5597 ns, 2.0 ns | met after the tree (lane paths at most 941 ps of 2,560, trace 406 of 2,000) | `m2a` |
-| Hold at SS and FF | no violation | routed: SS met, FF -10.3 ps on 21 endpoints in func and 22 in shift (scan inputs of the merge data registers), open; the ECO repair reaches +2.0 ps at FF, not routed | `m3b`, sign-off |
+| Hold at SS and FF | no violation | routed: SS met, FF -8.8 ps on 18 endpoints in func and -16.4 ps on 19 in shift, open; after the ECO FF -6.4 ps on 4 in func and 7 in shift, and TT -2.2 ps on 1 (the ECO repairs SS and FF only) | `m3c`, `m3c-eco`, sign-off |
 | Stream-symbol throughput | at most 264 core cycles | 264 | testbench `workload` on d63eafd |
 | Symbol with every stream analysed | under 4,300 core cycles | 3,168 (12 streams) | testbench `workload` on d63eafd |
 | Lane port to core register | 2 lane plus 6 core cycles (11.12 ns at the fastest lane clock) | 10.35 ns worst over 20 clock phases at both lane clock extremes, with the caps for lane insertion, Gray pointer delay and core skew added to the simulated 9.12 ns | `make check-latency`, with m3b's checks |
 | One symbol of lane skew absorbed | no section lost | met: `review_skew` and `spill_full_bank` pass with the spill memory | testbench on 94b380d |
 | Cells | planned size 143,282 (synthesis of the frozen RTL), ceiling 286,000 | 143,282 synthesized, 153,163 in the final database | `m3b` |
 | Starting utilization, outline | 52%, 3:2, die at most 68,000 um2 | 52.13% starting, 54.44% final; core 308.83 x 205.74 um, die 67,809 um2, pinned in the flow configuration | `m3b`, `make check-utilization`, floorplan check |
-| SLVT share | at most 25% | 8.6% of cells in the final database | `m3b`, `make check-vt` |
+| SLVT share | at most 25% | 8.7% of cells in the ECO's database | `m3c-eco`, `make check-vt` |
 | Gray pointers | 800 ps, 150 ps spread | at most 123.3 ps and 22.1 ps spread at SS, 61.6 ps and 10.4 ps at FF (routed parasitics, one extraction) | `m3b`, `make check-gray`, `make handoff` |
-| Clock insertion and skew | 350 ps, 80 ps | routed, at SS: core 392.9 ps and 59.7 ps, open; trace 339.4 ps and 96.7 ps skew, open; lanes at most 159.7 ps and 47.3 ps; at FF every clock met (core 278.0 ps, 42.6 ps); gate clustering in pairs takes the trace clock report at SS from 373.9 / 96.6 ps to 348.3 / 56.3 ps on m3c's placement, not yet routed | `m3c` on b0daa04, `make check-clocks` |
+| Clock insertion and skew | 350 ps, 80 ps | routed, at SS: core 392.9 ps and 59.7 ps, open; trace 339.4 ps and 96.7 ps skew, open; lanes at most 159.7 ps and 47.3 ps; at FF every clock met (core 278.0 ps, 42.6 ps). After the ECO, which routed 187 clock nets again: core 441.2 ps and 105.5 ps, trace 341.1 ps and 96.1 ps at SS, FF met. Gate clustering in pairs takes the trace clock report at SS from 373.9 / 96.6 ps to 348.3 / 56.3 ps on m3c's placement, not yet routed | `m3c` on b0daa04, `m3c-eco` on 9c05e07, `make check-clocks` |
 | Scan chains | 16, longest about 2,100 flops | 16 stitched, longest 2,075 flops; shift simulation passes through all 16 chains of the final netlist (2,331 shift cycles) | `m3b`, `make check-scan`, `make check-floorplan` |
 | No control output unknown after reset | four-state simulation | passes | `make check-reset-x` on the RTL of 473db51, with m3b's checks |
 | Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89; m3a 0.91% on VDD and 0.96% on VSS | `m3b`, sign-off |
-| DRC, LVS, antennas | clean | DRC passes (141 of 704 windows, the class's own sample; 94,326 markers in 19 rules that stock blocks break too, not judged), LVS and routing pass, no antenna violation in the router's check | `m3b`, sign-off |
-| Slew, capacitance | Liberty's limits | 95 pins over 0.32 ns at SS (17 at FF, 9 at TT), worst 0.43 ns at a placement buffer's input and a stream buffer's clock gate enable, open; the ECO repair leaves none on the same extraction, not routed | `m3b`, sign-off |
+| DRC, LVS, antennas | clean | m3c: DRC passes (the class's own sample; stock-block markers not judged), LVS and routing pass, no antenna violation in the router's check. After the ECO: LVS passes, but the router check finds 841 violations and the deck 197 markers between nets the ECO routed and nets it held, open | `m3b`/`m3c` and `m3c-eco`, sign-off |
+| Slew, capacitance | Liberty's limits | m3c: 134 pins over 0.32 ns at SS (25 at FF, 28 at TT); after the ECO none at any corner, met; clock slew at TT 80.6 ps on 26 pins, 70.7 ps on 10 after the ECO, against 60 ps, open | `m3c`, `m3c-eco`, sign-off |
 | Testbench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); survivors 2 and 100 have no port-visible test, 23, 27 and 103 are argued not visible (runs/review_bench_faults.rst) | 94b380d |
 | Coverage | 90% lines and branches | 99.66% lines, 98.87% branches | 94b380d |
 
