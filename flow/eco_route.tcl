@@ -96,6 +96,11 @@ foreach net [$block getNets] {
     }
     set shapes {}
     set release [dict exists $released [$net getName]]
+    # Clock nets are not released for a changed cell nearby: run m3c-eco routed 187
+    # of them again around the held wiring, and the core clock's latest sink came
+    # 48 ps later. One that then meets a changed cell's pin is named by the router
+    # and released by the next attempt.
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     $iterator begin $wire
     while {[$iterator getNextPath $path]} {
         while {[$iterator getNextShape $path_shape]} {
@@ -112,7 +117,7 @@ foreach net [$block getNets] {
                 set layer [[$shape getTechLayer] getName]
                 lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
-            if {!$release && [over_changed_cell $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            if {!$release && !$clock && [over_changed_cell $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
                 set release 1
                 incr over_cells
             }
