@@ -168,9 +168,13 @@ dict for {net_name over_pins} $far_nets {
 puts "ECO: [dict size $far_nets] clock nets with sinks over $clock_slew_limit ps at SS, $clock_splits split"
 
 # Setup by sizing alone
-# A buffer or a pin swap would change nets of cells that otherwise stay.
-if {[worst_slack -corner slow -max] < $::env(ECO_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+# A buffer or a pin swap would change nets of cells that otherwise stay. The margin
+# is the error of the placement estimate on a net that the slew repair buffered: on
+# run m3c-eco the repair read +6.0 ps and the routed database -41.5 ps, on the lane 0
+# parser's sc_stream[0] fanout tree, where a BUFx5 at the end of a new BUFx24's wire
+# took 126.7 ps at SS.
+if {[worst_slack -corner slow -max] < $::env(ECO_SETUP_SIZING_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_SIZING_MARGIN) \
         -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
 

@@ -5,7 +5,9 @@
 # of the whole block. Nets with wires over a changed cell are released and routed
 # again too, because the cell's new pins may lie under them. A run that ends with a
 # violation against a held net, or stops at a pin without access point, releases
-# those nets as well, and flow-eco starts this session again.
+# those nets as well, and flow-eco starts this session again. In a later round
+# (ECO_ROUTE_ROUND above 1) the DEF is the spliced database of the round before, and
+# only the nets that the router's check named (flow/eco_route_check.tcl) are routed.
 # The session reads the DEF and guides of flow/eco_route_export.tcl: in a session of
 # the database itself, the router crashed writing its result (runs m3b and m3c). The
 # wiring of the routed nets is written out, and flow/eco_route_splice.tcl puts it
@@ -20,13 +22,14 @@ source $::env(FLOW_SCRIPTS_DIR)/global_route_layers.tcl
 read_guides $::env(RESULTS_DIR)/eco_scratch.guide
 set block [ord::get_db_block]
 set attempt $::env(ECO_ROUTE_ATTEMPT)
+set round $::env(ECO_ROUTE_ROUND)
 set retry $::env(RESULTS_DIR)/eco_route.retry
 set release_file $::env(RESULTS_DIR)/eco_release.txt
 file delete $retry
 
-# Nets released by earlier attempts
+# Nets released by the check of the round before, or by earlier attempts
 set released [dict create]
-if {$attempt > 1 && [file exists $release_file]} {
+if {[file exists $release_file]} {
     set stream [open $release_file]
     foreach name [split [string trim [read $stream]] \n] {
         dict set released $name 1
@@ -117,7 +120,7 @@ foreach net [$block getNets] {
                 set layer [[$shape getTechLayer] getName]
                 lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
-            if {!$release && !$clock && [over_changed_cell $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            if {$round == 1 && !$release && !$clock && [over_changed_cell $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
                 set release 1
                 incr over_cells
             }
@@ -154,7 +157,7 @@ if {[llength $without_guides] > 0} {
     utl::error FLW 986 "ECO: [llength $without_guides] nets to route have no guides,\
         for example [lrange $without_guides 0 4]."
 }
-puts "ECO: attempt $attempt routes $to_route nets ($over_cells over changed cells,\
+puts "ECO: round $round, attempt $attempt routes $to_route nets ($over_cells over changed cells,\
     [dict size $released] released before) and holds [llength $held]"
 
 # Routing
@@ -181,7 +184,7 @@ proc release_and_retry {names reason} {
         }
     }
     if {[llength $new] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
-        utl::error FLW 981 "ECO: detailed routing failed in attempt $attempt ($reason), no held net left to release."
+        utl::error FLW 981 "ECO: detailed routing failed in round $round, attempt $attempt ($reason), no held net left to release."
     }
     set stream [open $release_file w]
     puts $stream [join [dict keys $released] \n]
@@ -246,6 +249,6 @@ foreach net $routed_nets {
 close $stream
 puts "ECO: wiring of [llength $routed_nets] routed nets written"
 set record [open $::env(RESULTS_DIR)/eco_record.txt a]
-puts $record [list change routing_attempts $attempt]
-puts $record [list change routed_nets $to_route]
+puts $record [list change routing_attempts_round_$round $attempt]
+puts $record [list change routed_nets_round_$round $to_route]
 close $record

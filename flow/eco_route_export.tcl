@@ -5,7 +5,13 @@
 # session writes the repaired database as DEF, with the global routing guides of
 # every signal net, which DEF does not carry.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_repaired.odb 6_1_fill.sdc
+# The first round starts from the repaired database, a later one from the round
+# before's spliced database (flow/eco_route_check.tcl)
+if {$::env(ECO_ROUTE_ROUND) == 1} {
+    load_design eco_repaired.odb 6_1_fill.sdc
+} else {
+    load_design eco_routed.odb 6_1_fill.sdc
+}
 set block [ord::get_db_block]
 
 write_def $::env(RESULTS_DIR)/eco_scratch.def

@@ -3,7 +3,13 @@
 # repaired database, net by net, checks each net's shapes against the scratch
 # session's, then places fill and connects the supplies.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_repaired.odb 6_1_fill.sdc
+# The first round starts from the repaired database, a later one from the round
+# before's spliced database (flow/eco_route_check.tcl)
+if {$::env(ECO_ROUTE_ROUND) == 1} {
+    load_design eco_repaired.odb 6_1_fill.sdc
+} else {
+    load_design eco_routed.odb 6_1_fill.sdc
+}
 source $::env(FLOW_SCRIPTS_DIR)/eco_wire_codec.tcl
 set block [ord::get_db_block]
 

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_ARGS)
 
-.PHONY: flow-restamp flow-eco-final flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-eco flow-eco-route handoff flow-elapsed flow-constraints ci-place ci-early ci-floorplan ci-flow
+.PHONY: flow-eco-route-check flow-restamp flow-eco-final flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-eco flow-eco-route handoff flow-elapsed flow-constraints ci-place ci-early ci-floorplan ci-flow
 
 # Stages, each restarting from the database of the one before
 # The flow's make redoes a stage when an input is newer than its result. Dates are
@@ -65,7 +65,10 @@ flow-final: flow-route
 # (flow/eco_route_export.tcl), and its wiring is spliced into the repaired database
 # (flow/eco_route_splice.tcl): in a session of the database itself, the router
 # routed 1,251 nets of run m3c clean in 18.5 minutes and then crashed writing its
-# result (runs/m3c.rst).
+# result (runs/m3c.rst). The router does not keep every rule against special wiring,
+# so each splice is followed by the router's own checker on the spliced database
+# (flow/eco_route_check.tcl), and the nets of its new markers are routed again in the
+# next round, from the spliced database.
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/barbtail_dpa/eco
 FLOW_ECO = $(ORFS) FLOW_VARIANT=eco
 
@@ -84,6 +87,9 @@ export ECO_HOLD_MARGIN ?= 2
 # Setup is repaired by sizing to 5 ps, and hold repair keeps that much, for the
 # resized cells whose nets are routed again.
 export ECO_SETUP_MARGIN ?= 5
+# Setup sizing aims this far above zero (ps), for the estimate of the nets that the
+# slew repair buffers (flow/eco_hold.tcl)
+export ECO_SETUP_SIZING_MARGIN ?= 30
 # Slew and capacitance margin in percent, for the same step to routed wires
 export ECO_SLEW_MARGIN ?= 10
 # At most 0.2% of the instances (about 290) as hold buffers. The routing step grows
@@ -97,6 +103,11 @@ export ECO_CLOCK_SLEW ?= 55
 # violations, so a few more than the base route's twelve cost little.
 export ECO_ROUTE_END_ITERATION ?= 12
 export ECO_ROUTE_ATTEMPTS ?= 3
+# Rounds of route, splice and the router's check (flow/eco_route_check.tcl): each
+# later round routes again the nets of the check's violations, both sides.
+export ECO_ROUTE_ROUNDS ?= 3
+# Tile of that check (um): a whole-block check took over 48 GB
+export ECO_CHECK_TILE ?= 50
 # Held nets with wires within this distance of a changed cell are routed again (um)
 export ECO_ROUTE_HALO ?= 0.1
 # ECO_STOP_BEFORE_ROUTE=1 ends flow-eco after the repair, and flow-eco-route goes on.
@@ -110,10 +121,17 @@ flow-eco: $(FLOW_ECO_BASE)
 	rm -f $(FLOW_ECO_RESULTS)/eco_*
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
-	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_eco_shift_hold run
-	@[ -f $(FLOW_ECO_RESULTS)/eco_shift_hold.txt ] || { echo "flow-eco: the shift-mode timing wrote no list"; exit 1; }
-	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_repair run
-	@[ -f $(FLOW_ECO_RESULTS)/eco_repaired.odb ] || { echo "flow-eco: the repair wrote no database"; exit 1; }
+	# The router check's baseline on the input database runs beside the repair
+	mkdir -p $(FLOW_WORK)/logs/asap7/barbtail_dpa/eco
+	( ECO_CHECK_BASELINE=1 $(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl \
+		RUN_LOG_NAME_STEM=6_eco_route_check_baseline run > $(FLOW_WORK)/logs/asap7/barbtail_dpa/eco/eco_baseline.out 2>&1 ) & \
+	baseline=$$!; \
+	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=6_eco_shift_hold run && \
+	[ -f $(FLOW_ECO_RESULTS)/eco_shift_hold.txt ] || { echo "flow-eco: the shift-mode timing wrote no list"; kill $$baseline; exit 1; }; \
+	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_repair run && \
+	[ -f $(FLOW_ECO_RESULTS)/eco_repaired.odb ] || { echo "flow-eco: the repair wrote no database"; kill $$baseline; exit 1; }; \
+	wait $$baseline || { echo "flow-eco: the router check's baseline failed (log eco_baseline.out)"; exit 1; }
+	@[ -f $(FLOW_ECO_RESULTS)/eco_check_baseline.txt ] || { echo "flow-eco: the router check wrote no baseline"; exit 1; }
 	@if [ "$(ECO_STOP_BEFORE_ROUTE)" = 1 ]; then \
 		echo "flow-eco: stopped before detailed routing, flow-eco-route goes on"; \
 	else \
@@ -135,20 +153,38 @@ flow-eco-final: flow-final
 flow-eco-route:
 	@test -f $(ROUTE_ALLOCATOR) || { echo "flow-eco-route: $(ROUTE_ALLOCATOR) missing (Debian package libjemalloc2)"; exit 1; }
 	@[ -f $(FLOW_ECO_RESULTS)/eco_repaired.odb ] || { echo "flow-eco-route: no $(FLOW_ECO_RESULTS)/eco_repaired.odb (run flow-eco)"; exit 1; }
-	rm -f $(FLOW_ECO_RESULTS)/eco_routed.odb $(FLOW_ECO_RESULTS)/eco_route.retry $(FLOW_ECO_RESULTS)/eco_release.txt \
-		$(FLOW_ECO_RESULTS)/eco_scratch.def $(FLOW_ECO_RESULTS)/eco_scratch.guide $(FLOW_ECO_RESULTS)/eco_wires.txt
-	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route_export.tcl RUN_LOG_NAME_STEM=6_eco_route_export run
-	@[ -f $(FLOW_ECO_RESULTS)/eco_scratch.guide ] || { echo "flow-eco-route: the export session wrote no guides"; exit 1; }
-	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-		rm -f $(FLOW_ECO_RESULTS)/eco_route.retry; \
-		ECO_ROUTE_ATTEMPT=$$attempt LD_PRELOAD=$(ROUTE_ALLOCATOR) $(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-			RUN_LOG_NAME_STEM=6_eco_route_$$attempt run || exit 1; \
-		[ -f $(FLOW_ECO_RESULTS)/eco_route.retry ] || break; \
+	rm -f $(FLOW_ECO_RESULTS)/eco_routed.odb $(FLOW_ECO_RESULTS)/eco_route.retry $(FLOW_ECO_RESULTS)/eco_route.round \
+		$(FLOW_ECO_RESULTS)/eco_release.txt $(FLOW_ECO_RESULTS)/eco_scratch.def $(FLOW_ECO_RESULTS)/eco_scratch.guide \
+		$(FLOW_ECO_RESULTS)/eco_wires.txt
+	@[ -f $(FLOW_ECO_RESULTS)/eco_check_baseline.txt ] || { echo "flow-eco-route: no baseline of the router check (run flow-eco)"; exit 1; }
+	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+		rm -f $(FLOW_ECO_RESULTS)/eco_route.round $(FLOW_ECO_RESULTS)/eco_wires.txt; \
+		ECO_ROUTE_ROUND=$$round $(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route_export.tcl \
+			RUN_LOG_NAME_STEM=6_eco_route_export_$$round run || exit 1; \
+		[ -f $(FLOW_ECO_RESULTS)/eco_scratch.guide ] || { echo "flow-eco-route: the export session wrote no guides"; exit 1; }; \
+		for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+			rm -f $(FLOW_ECO_RESULTS)/eco_route.retry; \
+			ECO_ROUTE_ROUND=$$round ECO_ROUTE_ATTEMPT=$$attempt LD_PRELOAD=$(ROUTE_ALLOCATOR) $(FLOW_ECO) \
+				RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$${round}_$$attempt run || exit 1; \
+			[ -f $(FLOW_ECO_RESULTS)/eco_route.retry ] || break; \
+		done; \
+		[ -f $(FLOW_ECO_RESULTS)/eco_wires.txt ] || { echo "flow-eco-route: no routed wiring in round $$round after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }; \
+		ECO_ROUTE_ROUND=$$round $(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route_splice.tcl \
+			RUN_LOG_NAME_STEM=6_eco_route_splice_$$round run || exit 1; \
+		[ -f $(FLOW_ECO_RESULTS)/eco_routed.odb ] || { echo "flow-eco-route: the splice wrote no database in round $$round"; exit 1; }; \
+		ECO_ROUTE_ROUND=$$round $(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl \
+			RUN_LOG_NAME_STEM=6_eco_route_check_$$round run || exit 1; \
+		[ -f $(FLOW_ECO_RESULTS)/eco_route.round ] || break; \
 	done
-	@[ -f $(FLOW_ECO_RESULTS)/eco_wires.txt ] || { echo "flow-eco-route: no routed wiring after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
-	$(FLOW_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route_splice.tcl RUN_LOG_NAME_STEM=6_eco_route_splice run
 	cp $(FLOW_ECO_RESULTS)/eco_routed.odb $(FLOW_ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_ECO) POST_FINAL_REPORT_TCL=$(CURDIR)/flow/eco_report.tcl do-6_report do-gds
+
+# The router's check of one round's wiring on the spliced database (flow/eco_route_check.tcl),
+# run alone on a database and wiring list at hand: ECO_CHECK_DIR names their folder.
+ECO_CHECK_DIR ?= $(FLOW_ECO_RESULTS)
+flow-eco-route-check:
+	ECO_ROUTE_ROUND=$${ECO_ROUTE_ROUND:-1} $(FLOW_ECO) RESULTS_DIR=$(abspath $(ECO_CHECK_DIR)) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_check_alone run
 
 # Hand-off views for chip integration, from the ECO database (run flow-eco first) or,
 # with HANDOFF_VARIANT=base, from the base run: GDS, netlist, SPEF, the two modes'
