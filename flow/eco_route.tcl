@@ -3,9 +3,9 @@
 # wiring, its shapes copied as rectangles, which the router takes as fixed and never
 # visits, so a patch of a few hundred nets routes in minutes rather than in a walk
 # of the whole block. Nets with wires over a changed cell are released and routed
-# again too, because the cell's new pins may lie under them. A run that ends with a
-# violation against a held net, or stops at a pin without access point, releases
-# those nets as well, and flow-eco starts this session again. In a later round
+# again too, because the cell's new pins may lie under them. A run that stops at a
+# pin without access point releases those nets as well, and flow-eco starts this
+# session again. In a later round
 # (ECO_ROUTE_ROUND above 1) the DEF is the spliced database of the round before, and
 # only the nets that the router's check named (flow/eco_route_check.tcl) are routed.
 # The session reads the DEF and guides of flow/eco_route_export.tcl: in a session of
@@ -213,13 +213,12 @@ if {[llength $counts] == 0} {
     utl::error FLW 983 "ECO: the detailed router reported no violation count."
 }
 set violations [lindex $counts end]
-puts "ECO: detailed routing ended with $violations violations in attempt $attempt"
-if {$violations > 0} {
-    set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
-    close $stream
-    release_and_retry [lmap name $names {string range $name 4 end}] "$violations violations"
-}
+# Violations left at the last iteration are not routed again here: the router's
+# checker after the splice (flow/eco_route_check.tcl) sees them with the rest, and
+# the next round routes only their nets. Starting this session again cost a whole
+# route of every changed net (a trial on m3c-eco's database stayed at 15 violations
+# from the ninth iteration on).
+puts "ECO: detailed routing ended with $violations violations in round $round, attempt $attempt"
 
 # Wiring of the routed nets, as the decoder gives it, with each net's shapes for the
 # splice session to compare against. The router writes paths, points, vias and
@@ -251,4 +250,5 @@ puts "ECO: wiring of [llength $routed_nets] routed nets written"
 set record [open $::env(RESULTS_DIR)/eco_record.txt a]
 puts $record [list change routing_attempts_round_$round $attempt]
 puts $record [list change routed_nets_round_$round $to_route]
+puts $record [list change router_violations_round_$round $violations]
 close $record
