@@ -26,26 +26,31 @@ Its full sign-off gave **SIGNOFF OPEN**, 25 classes passed (drc, lvs,
 routing, gatesim, macros, ir, rtl, equiv, crossings and the constraint group
 among them), with slack (setup -31.0 ps, hold at FF -16.4 ps in shift),
 clocks (clock slew 80.6 ps at TT on 26 pins) and electrical (134 slew pins at
-SS) open. `make signoff` now also runs the ECO stage and judges its database.
-On commit 9c05e07, from a fresh clone over the build folder of m3c, it made
-run `m3c-eco` (runs/m3c_eco.rst): the ECO's router, in a scratch session read
-from DEF with the untouched nets held as special wiring, reported no
-violation, and its wiring was spliced back net by net. The run gave
-**SIGNOFF FAIL**, 23 classes passed. Electrical now passes at every corner
-(its pending row failed only for having nothing left to cover, and is
-removed), clock slew at TT fell to 70.7 ps on 10 pins and hold at FF to
--6.4 ps. But setup is -41.5 ps (the slew repair buffered a critical fanout
-tree), hold at TT -2.2 ps on one endpoint, the core clock 441.2 ps and
-105.5 ps of skew at SS (187 clock nets routed again), and the routing and drc
-classes fail on 841 and 197 violations between routed and held nets, which
-the ECO's router did not check against special wiring. Each stands in
-`signoff/pending` with its cause.
-So m3c's routed database stays the cleanest; the hand-off views (`make
-handoff`) were built from m3c-eco and every read-back passed. Clock gate
-clustering in pairs is measured on m3c's placement only and is not in the
-flow yet. Figures below name their run and commit. The CI of commit 9c05e07 on a clean clone with an empty HOME passed, 6 passed and
-0 failed, in about 24 min while the ECO route ran beside it; the CI of the
-last landing before, alone on the machine, passed in 1,220 s.
+SS) open. It stays the cleanest routed database.
+
+`make signoff` also runs the ECO stage on it and judges the ECO's database.
+Two runs of that stage failed to give a cleaner one:
+
+- `m3c-eco` (commit 9c05e07, runs/m3c_eco.rst), **SIGNOFF FAIL**, 23 classes
+  passed: electrical passes at every corner and clock slew at TT fell to
+  70.7 ps on 10 pins, but setup is -41.5 ps, and the routing and drc classes
+  fail on 841 and 197 violations between nets the ECO routed and nets it held
+  as special wiring, which its router does not check against each other.
+- `m3c-eco2` (commit 6671eb5, runs/m3c_eco2.rst): the router's own checker
+  after each splice, and the nets of its markers routed again. The rounds did
+  not converge (1,030 markers after the first, 963 after the second, at other
+  places), and the second left four shorts, so lvs fails as well. The run
+  was finished by hand after two rounds (the record says how). Setup at SS is
+  -24.0 ps on 49 endpoints, hold at FF -7.7 ps on 10, electrical passes.
+
+So the ECO's detailed route in a scratch session is not a way to closure.
+The next step puts the ECO's repairs (slew, hold at SS and FF with margin)
+into the flow before detailed routing, and keeps only swaps between threshold
+voltage flavours, which need no new wiring, for the routed database. Each
+open item stands in `signoff/pending` with its cause. Figures below name
+their run and commit. The CI of commit febfd4f on a clean clone with an empty
+HOME passed, 6 passed and 0 failed, in 1,600 s while the ECO route ran beside
+it.
 
 ## Targets against results
 
