@@ -94,18 +94,61 @@ Sign-off of the ECO database
 ----------------------------
 
 ``make signoff-run`` (eight jobs, ``make handoff`` beside it) on round 2's
-database. The classes reported::
+database, 80 min. The verdict::
 
-    PASS size, placement, structure, design, grid, equiv, crossings, bench,
-         coverage, macros, electrical, parasitics, corners, rtl
+    SIGNOFF FAIL barbtail_dpa (not signed off): 23 passed; failed: lvs;
+      open: routing, drc, slack, clocks; not applicable: lock, frozen, antenna,
+      rebuilt, levels, faults
+
     FAIL lvs: 4 shorts: _130458_ to net22336, net35798 to
          u_front.u_stream[0].u_stream_buffer.data_clk, _110644_ to
          u_peak.g_table[50].pair_clk, core_clk_gate_19_leaf_1_net to
          core_clk_gate_56_leaf_3_net
+    OPEN routing: 890 violations: corner spacing 253 on M2, 438 on M3, 34 on
+         M4, 1 on M5; end-of-line keep-out 123 and spacing 28; 9 metal
+         spacings; shorts 3 on M4 and 1 on M6
+    OPEN drc: 48 M2.S.6, 133 M3.S.6, 14 M4.S.2, 2 M5.S.2 in the deck's
+         sample of 141 of 704 windows
     OPEN slack: setup/func/SS -24.0 ps on 49 of 52,995 endpoints
          (u_lane[0].u_parser.u_comb.sc_stream[0] to the spill-state tag_reg[7]);
          hold/func and shift at FF -7.7 ps on 10 (u_peak.held_value[7] to
          g_table[22].pair_value[7]), at SS -1.5 ps on 1, at TT -0.04 ps on 1
+    OPEN clocks: clock slew at TT 81.6 ps on 8 of 25,550 pins
+         (u_peak.g_table[61].pair_value[4]/CLK)
+    PASS electrical, ir, gatesim, equiv, crossings, macros, power, rtl, the
+         constraint group and the rest
+
+.. list-table:: The ECO's runs on m3c, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - m3c (flow of b0daa04)
+     - m3c-eco (9c05e07)
+     - m3c-eco2 (6671eb5, two rounds)
+   * - Setup at SS, func
+     - -31.0 ps, 82 endpoints
+     - -41.5 ps, 64
+     - -24.0 ps, 49
+   * - Hold at FF, func
+     - -8.8 ps (18)
+     - -6.4 ps (4)
+     - -7.7 ps (10)
+   * - Pins over a slew limit
+     - 134 at SS
+     - none
+     - none
+   * - Clock slew at TT (60 ps)
+     - 80.6 ps, 26 pins
+     - 70.7 ps, 10 pins
+     - 81.6 ps, 8 pins
+   * - Router check
+     - 0
+     - 841
+     - 890
+   * - LVS
+     - passes
+     - passes
+     - 4 shorts
 
 Causes, as read from the reports:
 
@@ -114,8 +157,21 @@ Causes, as read from the reports:
   0 parser's ``sc_stream[0]``, and the ``BUFx2`` behind it (``place24287``,
   20 loads) takes 148 ps at SS, most of it the new net's wire. The repair
   estimated the changed nets from their placement and read +30.0 ps; routed
-  around the held wiring they read -24.0 ps.
-- LVS. The four shorts are among round 2's markers (three on M4, one on M6);
-  a third round would have routed their nets again.
-- Routing and drc: the rounds' own counts are above; the sign-off's figures
-  follow in the next section.
+  around the held wiring they read -24.0 ps. The fanout tree of that register
+  (about 100 loads across the core) needs to be built before routing.
+- LVS and routing. The four shorts are among round 2's markers (three on M4,
+  one on M6); the router check's 890 violations match the 963 markers of
+  round 2's own check in kind and number. Routing the nets of a round's
+  markers again moves the markers to other held nets.
+- Clock slew. The leaf nets that the ECO split are routed around the held
+  wiring too, and the far sink of ``u_peak.g_table[61]`` reads 81.6 ps at TT.
+
+``make handoff`` built every view from this database beside the sign-off run,
+and every read-back passed.
+
+What follows: the ECO's detailed route in a scratch session is given up as a
+way to closure. The repairs that it made (slew with margin, hold at SS and FF
+with the extraction's margin, setup margin, the clock leaf splits) belong in
+the flow before detailed routing; a routed database then takes only swaps
+between threshold-voltage flavours, which keep each cell's footprint and pins
+and so need no new wiring.

@@ -18,4 +18,4 @@ m3a,2c1948f (pinned outline; port buffers and test_mode repair before the tree; 
 m3b,eb69397 (flow of m3a with the tap-region core tree; run again from synthesis on a new machine); ECO stage of 5c99461 repaired but its route stopped,GDS (detailed route clean after 6 iterations; 2 h 29 min; peak 47.6 GB); full sign-off run SIGNOFF OPEN with 25 classes passed (slack; clocks; electrical open),-27.9 ps (func SS; 91 endpoints),-0.71 ns,-10.3 ps (FF; 21 endpoints),0 (global route; 1631806 um),0 router violations,22973 um2 cells + 11619 um2 macros
 m3c,b0daa04 (flow of m3b with test clock mux sizing and clock gate cloning; restarted from m3b placement); ECO of the same commit with the held-net ECO route,GDS (detailed route clean after 9 iterations; 2 h 18 min; peak 47.7 GB); ECO route clean after 7 iterations in 18.5 min (peak 29.9 GB) but the router crashed writing the database,-31.0 ps (func SS; 82 endpoints; flow extraction before the ECO),not read,-8.8 ps (FF; 18 endpoints; flow extraction),0 (global route; 1632396 um),0 router violations,not read
 m3c-eco,9c05e07 (ECO stage on the routed database of m3c; make signoff in a fresh clone),ECO GDS (route of 1828 nets clean after 12 iterations in 38.7 min; peak 32.6 GB; spliced with 156118 shapes as routed); full sign-off (drc fails on 197 spacing markers of the ECO route),-41.5 ps (func SS; 64 endpoints),-0.87 ns,-6.4 ps (FF; 4 endpoints func; 7 shift); -2.2 ps (TT; 1),not run (ECO),0 router violations; 197 deck markers,not read
-m3c-eco2,6671eb5 (ECO stage on the routed database of m3c with the router check after each splice; make signoff in a fresh clone stopped in round 3 and finished by hand after round 2),ECO GDS (round 1: 2115 nets; router 10 violations left; check 1030 new markers; round 2: 1385 nets; router 7 left; check 963 new markers; route 40.9 and 49.0 min; peak 34.8 GB); full sign-off (lvs fails on 4 shorts; routing and drc see below),-24.0 ps (func SS; 49 endpoints),-0.52 ns,-7.7 ps (FF; 10 endpoints); -1.5 ps (SS; 1),not run (ECO),963 router check markers after round 2,
+m3c-eco2,6671eb5 (ECO stage on the routed database of m3c with the router check after each splice; make signoff in a fresh clone stopped in round 3 and finished by hand after round 2),ECO GDS (round 1: 2115 nets; router 10 violations left; check 1030 new markers; round 2: 1385 nets; router 7 left; check 963 new markers; route 40.9 and 49.0 min; peak 34.8 GB); full sign-off SIGNOFF FAIL with 23 classes passed (lvs fails on 4 shorts; routing; drc; slack; clocks open),-24.0 ps (func SS; 49 endpoints),-0.52 ns,-7.7 ps (FF; 10 endpoints); -1.5 ps (SS; 1),not run (ECO),890 router check violations; 197 deck markers in its sample,

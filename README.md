@@ -40,8 +40,10 @@ Two runs of that stage failed to give a cleaner one:
   after each splice, and the nets of its markers routed again. The rounds did
   not converge (1,030 markers after the first, 963 after the second, at other
   places), and the second left four shorts, so lvs fails as well. The run
-  was finished by hand after two rounds (the record says how). Setup at SS is
-  -24.0 ps on 49 endpoints, hold at FF -7.7 ps on 10, electrical passes.
+  was finished by hand after two rounds (the record says how): **SIGNOFF
+  FAIL**, 23 classes passed; lvs fails, the router check finds 890
+  violations, setup at SS is -24.0 ps on 49 endpoints, hold at FF -7.7 ps on
+  10 and clock slew at TT 81.6 ps on 8 pins; electrical and ir pass.
 
 So the ECO's detailed route in a scratch session is not a way to closure.
 The next step puts the ECO's repairs (slew, hold at SS and FF with margin)
@@ -56,7 +58,7 @@ it.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | routed: -31.0 ps on 82 endpoints (stream router queue into a stream buffer address), open; after the ECO -41.5 ps on 64 (lane 0 parser through a buffer that the ECO's slew repair added, into the spill-state tags) | `m3c` on b0daa04 and `m3c-eco` on 9c05e07, sign-off |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | routed: -31.0 ps on 82 endpoints (stream router queue into a stream buffer address), open; after the ECO -41.5 ps on 64 (lane 0 parser through a buffer that the ECO's slew repair added, into the spill-state tags), -24.0 ps on 49 with a 30 ps sizing margin (same path) | `m3c` on b0daa04, `m3c-eco` on 9c05e07 and `m3c-eco2` on 6671eb5, sign-off |
 | Lane and trace clocks, setup at SS | 2.5597 ns, 2.0 ns | met after the tree (lane paths at most 941 ps of 2,560, trace 406 of 2,000) | `m2a` |
 | Hold at SS and FF | no violation | routed: SS met, FF -8.8 ps on 18 endpoints in func and -16.4 ps on 19 in shift, open; after the ECO FF -6.4 ps on 4 in func and 7 in shift, and TT -2.2 ps on 1 (the ECO repairs SS and FF only) | `m3c`, `m3c-eco`, sign-off |
 | Stream-symbol throughput | at most 264 core cycles | 264 | testbench `workload` on d63eafd |
@@ -71,7 +73,7 @@ it.
 | Scan chains | 16, longest about 2,100 flops | 16 stitched, longest 2,075 flops; shift simulation passes through all 16 chains of the final netlist (2,331 shift cycles) | `m3b`, `make check-scan`, `make check-floorplan` |
 | No control output unknown after reset | four-state simulation | passes | `make check-reset-x` on the RTL of 473db51, with m3b's checks |
 | Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89; m3a 0.91% on VDD and 0.96% on VSS | `m3b`, sign-off |
-| DRC, LVS, antennas | clean | m3c: DRC passes (the class's own sample; stock-block markers not judged), LVS and routing pass, no antenna violation in the router's check. After the ECO: LVS passes, but the router check finds 841 violations and the deck 197 markers between nets the ECO routed and nets it held, open | `m3b`/`m3c` and `m3c-eco`, sign-off |
+| DRC, LVS, antennas | clean | m3c: DRC passes (the class's own sample; stock-block markers not judged), LVS and routing pass, no antenna violation in the router's check. After the ECO: LVS passes, but the router check finds 841 violations and the deck 197 markers between nets the ECO routed and nets it held, open; with two routing rounds 890 and 197, and LVS fails on 4 shorts | `m3b`/`m3c`, `m3c-eco` and `m3c-eco2`, sign-off |
 | Slew, capacitance | Liberty's limits | m3c: 134 pins over 0.32 ns at SS (25 at FF, 28 at TT); after the ECO none at any corner, met; clock slew at TT 80.6 ps on 26 pins, 70.7 ps on 10 after the ECO, against 60 ps, open | `m3c`, `m3c-eco`, sign-off |
 | Testbench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); survivors 2 and 100 have no port-visible test, 23, 27 and 103 are argued not visible (runs/review_bench_faults.rst) | 94b380d |
 | Coverage | 90% lines and branches | 99.66% lines, 98.87% branches | 94b380d |
