@@ -169,6 +169,18 @@ Causes, as read from the reports:
 ``make handoff`` built every view from this database beside the sign-off run,
 and every read-back passed.
 
+Own checks on the same database (``make -k checks CHECK_VARIANT=eco``): reset
+with no unknown output; Gray pointers at most 123.3 ps and 23.0 ps of spread
+at SS, 61.5 ps and 10.6 ps at FF; utilization 54.46% final; SLVT 8.7%; scan
+shift through 16 chains in 2,331 cycles; lane latency 10.35 ns of 11.12 ns;
+floorplan check passes. ``check-clocks`` fails at SS: core clock 442.5 ps and
+107.0 ps of skew (latest at ``u_peak.g_table[62]``), trace clock 342.1 ps and
+96.5 ps; it passes at FF. This run released no clock net for a changed cell
+nearby, yet the core clock's latest sinks are as late as in m3c-eco (441.2 ps):
+they lie behind the u_peak table gates whose leaf nets the ECO split, so the
+split buffers on the gates' outputs, not the released clock nets, made them
+later (m3c before the ECO: 392.9 ps).
+
 What follows: the ECO's detailed route in a scratch session is given up as a
 way to closure. The repairs that it made (slew with margin, hold at SS and FF
 with the extraction's margin, setup margin, the clock leaf splits) belong in
