@@ -177,9 +177,11 @@ floorplan check passes. ``check-clocks`` fails at SS: core clock 442.5 ps and
 107.0 ps of skew (latest at ``u_peak.g_table[62]``), trace clock 342.1 ps and
 96.5 ps; it passes at FF. This run released no clock net for a changed cell
 nearby, yet the core clock's latest sinks are as late as in m3c-eco (441.2 ps):
-they lie behind the u_peak table gates whose leaf nets the ECO split, so the
-split buffers on the gates' outputs, not the released clock nets, made them
-later (m3c before the ECO: 392.9 ps).
+they lie behind the u_peak table gates whose leaf nets the ECO split. With no
+clock net released, the splits (a second buffer on each gate's output, routed
+around the held wiring) are the ECO's only change to those clock nets, which
+points to them; the gate outputs' delays were not compared with m3c's (m3c
+before the ECO: 392.9 ps).
 
 What follows: the ECO's detailed route in a scratch session is given up as a
 way to closure. The repairs that it made (slew with margin, hold at SS and FF
