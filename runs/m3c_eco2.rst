@@ -2,10 +2,12 @@ ECO stage in rounds on run m3c (run m3c-eco2)
 =============================================
 
 Run m3c-eco2 is the ECO stage of commit 6671eb5 on the routed and filled
-database of run m3c (the flow of b0daa04, runs/m3c.rst), made by ``make
+database of run m3c (the flow of b0daa04, runs/m3c.rst), started by ``make
 signoff`` in a fresh clone whose build folder held a copy of m3c's base
 results only. The stage dates were restored by content, so every base stage
-was found current; the ECO stage ran in full.
+was found current. ``make signoff`` was stopped in the ECO route's third
+round, and the stage was finished by hand from the second round's database
+(see below).
 
 What changed since run m3c-eco (runs/m3c_eco.rst)
 -------------------------------------------------
