@@ -50,9 +50,9 @@ The next step puts the ECO's repairs (slew, hold at SS and FF with margin)
 into the flow before detailed routing, and keeps only swaps between threshold
 voltage flavours, which need no new wiring, for the routed database. Each
 open item stands in `signoff/pending` with its cause. Figures below name
-their run and commit. The CI of commit febfd4f on a clean clone with an empty
-HOME passed, 6 passed and 0 failed, in 1,600 s while the ECO route ran beside
-it.
+their run and commit. The CI of commit 8e8bcd9 on a clean clone with an empty
+HOME, alone on the machine, passed: 6 passed and 0 failed in 1,235 s (febfd4f:
+the same in 1,600 s while the ECO route ran beside it).
 
 ## Targets against results
 
