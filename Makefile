@@ -37,7 +37,9 @@ ci:
 
 # Full sign-off: the flow to GDS, the ECO stage on the routed database, every check
 # of the sign-off command and then our own scripts, both on the ECO's database. It
-# takes hours and runs outside continuous integration.
+# takes hours and runs outside continuous integration. SIGNOFF_FLAGS passes options
+# to the sign-off command, for a release run: make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 signoff: flow-eco-final
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \
@@ -45,7 +47,7 @@ signoff: flow-eco-final
 	exit $$failed
 
 signoff-run:
-	signoff run $(CONFIG) --out build/signoff/full -j $(CORES)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full -j $(CORES)
 
 -include flow/flow.mk
 -include scripts/checks.mk
