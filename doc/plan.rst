@@ -1573,6 +1573,20 @@ buffer's input and placed at the centroid of the far sinks, which it then
 drives (45 nets on the tree of run m3d). The far sinks keep their number of
 stages and lose the long wire.
 
+Release 1.0 was built so. On its routed database 44 of the 45 split nets hung
+on clock gates sized at the tree step for one leaf buffer, which then drove two
+(the latest core registers' gate went from about 34 ps to 66.9 ps, and the core
+clock's skew at SS from 59.7 ps in run m3c to 112.0 ps), and three sinks of a
+net whose worst sink read 37.6 ps in the placement estimate still read 62.0 ps
+at TT. The flow after the release therefore splits at 35 ps, in two rounds (the
+first leaves the sinks near the leaf buffer on its net, and 18 nets were still
+over after it), and gives each gate above a split net the size whose delay to
+its loads comes nearest its delay before the split (73 and then 17 gates, 56
+and 16 of them resized, within 6.2 ps, on the tree of run m3d). On that tree's
+global route the core clock's estimate at SS fell from 511.7 ps and 99.1 ps of
+skew to 487.1 ps and 74.5 ps, and no clock pin stayed over 35 ps (851 before).
+This flow has not yet been routed and signed off.
+
 The tree builder balances the 16 gated trace banks among themselves but not
 against the four ungated trace registers (the two valid stages and the reset
 synchroniser), which came out about 100 ps ahead of the banks. Once the tree is

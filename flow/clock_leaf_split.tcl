@@ -12,6 +12,52 @@ proc clock_sink_point {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Delay of a clock gate from its clock pin to the latest of its loads (ps)
+proc clock_gate_delay {gate} {
+    set start [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set latest $start
+    foreach pin [get_pins -of_objects [get_nets [[[$gate findITerm GCLK] getNet] getName]] -filter "direction==input"] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return [expr {$latest - $start}]
+}
+
+# Each gate recorded by the split takes the size whose delay to its loads comes
+# nearest its delay before the split (placement estimate, propagated clocks).
+# Returns the number of gates whose size changed.
+proc resize_split_gates {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set sizes {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+    estimate_parasitics -placement
+    set changed 0
+    set worst 0.0
+    dict for {name before} $::clock_split_gates {
+        set gate [$block findInst $name]
+        set old [[$gate getMaster] getName]
+        set after [clock_gate_delay $gate]
+        set best ""
+        set best_error 0.0
+        foreach size $sizes {
+            $gate swapMaster [$db findMaster $size]
+            set error [expr {abs([clock_gate_delay $gate] - $before)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $size
+                set best_error $error
+            }
+        }
+        $gate swapMaster [$db findMaster $best]
+        puts "Clock split: gate $name $old to $best, [format %.1f $before] ps before the split,\
+            [format %.1f $after] ps after, [format %.1f [clock_gate_delay $gate]] ps resized"
+        if {$best ne $old} {
+            incr changed
+        }
+        set worst [expr {max($worst, $best_error)}]
+    }
+    utl::info FLW 989 "Clock split: [dict size $::clock_split_gates] clock gates above split nets, $changed resized, worst miss [format %.1f $worst] ps."
+    return $changed
+}
+
 proc split_clock_leaves {slew_limit prefix {before_edit {}}} {
     set block [ord::get_db_block]
     set far_nets [dict create]
@@ -19,6 +65,30 @@ proc split_clock_leaves {slew_limit prefix {before_edit {}}} {
         if {[get_property $pin slew_max] > $slew_limit} {
             set net [get_nets -of_objects $pin]
             dict lappend far_nets [get_full_name $net] $pin
+        }
+    }
+    # The clock gate above each chosen leaf buffer, with its delay to its loads
+    # before the split: the split hangs a second leaf buffer on the gate's output,
+    # which on run m3d took a gate sized for one leaf (u_peak.g_table[62], ICGx1 RVT)
+    # from about 34 ps to 66.9 ps and 130.5 ps of slew. resize_split_gates gives each
+    # such gate back its delay.
+    set ::clock_split_gates [dict create]
+    dict for {net_name over_pins} $far_nets {
+        set net [sta::sta_to_db_net [get_nets -of_objects [lindex $over_pins 0]]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set leaf_input [[$iterm getInst] findITerm A]
+            if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"} {
+                continue
+            }
+            foreach parent [[$leaf_input getNet] getITerms] {
+                set gate [$parent getInst]
+                if {[$parent isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+                    dict set ::clock_split_gates [$gate getName] [clock_gate_delay $gate]
+                }
+            }
         }
     }
     uplevel #0 $before_edit

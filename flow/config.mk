@@ -124,11 +124,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 # cell. Run m3c lost 51 ps of setup from the tree step's estimate (+20.1 ps) to
 # sign-off (-31.0 ps) and 19 ps of hold at FF (+10 to -8.8 ps).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
-export GRT_CLOCK_SLEW        = 40
+# Run m3d split at 40 ps and still read 62.0 ps at TT on 3 sinks of
+# core_clk_gate_65_leaf_0_net, whose worst sink reads 37.6 ps in the placement estimate
+# of the tree's database; 35 ps takes 90 nets there (45 at 40 ps).
+export GRT_CLOCK_SLEW        = 35
 export GRT_SLEW_MARGIN       = 20
 export GRT_SETUP_MARGIN      = 30
 export GRT_HOLD_MARGIN       = 10
-export GRT_SHIFT_HOLD_MARGIN = 10
+# The shift-mode list comes from the tree's database with the placement estimate.
+# Run m3d's one shift-mode miss, u_lane[1].u_path.u_drain.word_empty[0] (D), a lane to
+# core crossing, read 38.2 ps there and -4.0 ps routed at FF, as the routed core tree
+# grows later than the lane trees, so pins under 50 ps are listed. Only those that the
+# functional mode leaves untimed for hold get a cell (grt_repair.tcl).
+export GRT_SHIFT_HOLD_MARGIN = 50
 # The stock repair after global routing stays off: it took about one second an
 # endpoint for 2,839 hold misses at the register files (run m2a), and grt_repair.tcl
 # does the repairs with its own margins, after the tree's hold repair.

@@ -169,14 +169,25 @@ foreach line $shift_pins {
     if {$line eq ""} {
         continue
     }
-    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+    if {[llength $line] != 4 || ![string is double [lindex $line 1]] || [lindex $line 3] ni {crossing domain}} {
         utl::error FLW 992 "ECO: unparsed line in $shift_list: $line"
     }
-    lassign $line pin_name shift_slack
+    lassign $line pin_name shift_slack start kind
     if {$shift_slack >= $::env(ECO_HOLD_MARGIN)} {
         continue
     }
-    set paths [find_timing_paths -to [get_pins $pin_name] -path_delay max -scenes slow]
+    # The functional setup path from the shift path's own startpoint, else any
+    set start_pin [get_pins -quiet $start]
+    if {[llength $start_pin] == 0} {
+        set start_pin [get_ports -quiet $start]
+    }
+    set paths {}
+    if {[llength $start_pin] == 1} {
+        set paths [find_timing_paths -from $start_pin -to [get_pins $pin_name] -path_delay max -scenes slow]
+    }
+    if {[llength $paths] == 0} {
+        set paths [find_timing_paths -to [get_pins $pin_name] -path_delay max -scenes slow]
+    }
     if {[llength $paths] == 0} {
         puts "ECO: shift-mode pin $pin_name ([format %.1f $shift_slack] ps) has no functional setup path to walk"
         continue

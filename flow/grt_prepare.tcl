@@ -10,7 +10,14 @@ source [file join $::env(FLOW_SCRIPTS_DIR) global_route_layers.tcl]
 source [file join $::env(FLOW_SCRIPTS_DIR) clock_leaf_split.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[split_clock_leaves $::env(GRT_CLOCK_SLEW) grt_clock_split] > 0} {
+# Two rounds: a split leaves the sinks near the leaf buffer on its net, and on the
+# global route of the first trial with one round (35 ps) 12 such nets still had sinks
+# at 41.7 to 48.0 ps at SS in the placement estimate.
+for {set round 1} {$round <= 2} {incr round} {
+    if {[split_clock_leaves $::env(GRT_CLOCK_SLEW) grt_clock_split_r$round] == 0} {
+        break
+    }
+    resize_split_gates
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
     detailed_placement

@@ -74,7 +74,9 @@ grt_figures "timing repair"
 # clocks from one root) gets a hold cell at its pin, where its setup slack at SS
 # leaves room for the cell's 100 ps or so. Run m3d's first global route, which also
 # gave a cell to each listed pin with functional hold slack over 15 ps, placed 190
-# cells and lost 31.6 ps of setup.
+# cells and lost 31.6 ps of setup. Run m3d's list (10 ps) missed its one shift-mode
+# miss, which read 38.2 ps on the tree's database and -4.0 ps routed, so the list now
+# takes GRT_SHIFT_HOLD_MARGIN = 50 ps (flow/config.mk).
 if {![file exists $::shift_done]} {
     puts "After global routing: waiting for the shift-mode timing"
 }
@@ -90,16 +92,33 @@ if {[string trim [read_file $::shift_done]] ne "0" || ![file exists $::shift_lis
 estimate_parasitics -global_routing
 set stream [open $::shift_list]
 set shift_pins {}
+set ::shift_chosen [dict create]
 set shift_listed 0
 while {[gets $stream line] >= 0} {
-    lassign $line name shift_slack
+    if {[llength $line] != 4 || ![string is double [lindex $line 1]] || [lindex $line 3] ni {crossing domain}} {
+        utl::error FLW 997 "After global routing: unparsed line in $::shift_list: $line"
+    }
+    lassign $line name shift_slack start kind
     incr shift_listed
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-        puts "After global routing: shift-mode hold pin $name not found"
+    # A path within one domain shares its clock tree below the test muxes with the
+    # functional mode, whose hold repair above covered it.
+    if {$kind eq "domain" || [dict exists $::shift_chosen $name]} {
         continue
     }
-    if {[llength [find_timing_paths -to $pin -path_delay min -scenes $::env(CORNERS)]] > 0} {
+    set pin [get_pins -quiet $name]
+    set start_pin [get_pins -quiet $start]
+    if {[llength $start_pin] == 0} {
+        set start_pin [get_ports -quiet $start]
+    }
+    if {[llength $pin] != 1 || [llength $start_pin] != 1} {
+        puts "After global routing: shift-mode hold pin $name or its startpoint $start not found"
+        continue
+    }
+    # A crossing that the functional mode times for hold after all was repaired
+    # above. A pin that it times for hold from other startpoints still counts as
+    # untimed here (run m3d: word_empty[0] has core-domain inputs besides the lane's
+    # crossing).
+    if {[llength [find_timing_paths -from $start_pin -to $pin -path_delay min -scenes $::env(CORNERS)]] > 0} {
         continue
     }
     set setup 1e6
@@ -112,6 +131,7 @@ while {[gets $stream line] >= 0} {
         continue
     }
     lappend shift_pins [list $name $shift_slack]
+    dict set ::shift_chosen $name 1
 }
 close $stream
 estimate_parasitics -placement
@@ -126,7 +146,7 @@ foreach entry $shift_pins {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
-utl::info FLW 998 "After global routing: $shift_cells hold cells for $shift_listed pins short in shift mode."
+utl::info FLW 998 "After global routing: $shift_cells hold cells, from $shift_listed listed pairs of endpoint and startpoint short in shift mode."
 grt_figures "after repair"
 check_placement -verbose
 

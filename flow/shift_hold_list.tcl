@@ -4,9 +4,15 @@
 # core registers at FF, so paths between domains that are asynchronous in functional
 # mode get a hold check (run m3c: -16.4 ps at FF into a lane drain's word_empty[0]).
 # This session times a database with the shift constraints and writes each data pin
-# with less than SHIFT_HOLD_MARGIN (ps) of hold slack, with its slack, to
-# SHIFT_HOLD_LIST. With SHIFT_HOLD_SPEF (one file a corner, in the order of CORNERS)
-# it reads extracted parasitics, and without it the placement estimate.
+# with less than SHIFT_HOLD_MARGIN (ps) of hold slack to SHIFT_HOLD_LIST, one line
+# for each of its startpoints among its SHIFT_HOLD_PATHS worst paths: pin, slack,
+# startpoint, and 'crossing' where the launch and capture clocks differ (the shift
+# mode's lane, trace and core clocks; the functional mode times such a path between
+# its asynchronous domains for its maximum delay only), else 'domain'. A pin can have
+# paths from its own domain beside a crossing; run m3d's one miss (word_empty[0],
+# -4.0 ps routed) was such a pin. With
+# SHIFT_HOLD_SPEF (one file a corner, in the order of CORNERS) it reads extracted
+# parasitics, and without it the placement estimate.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -33,22 +39,30 @@ source $::env(CONSTRAINTS_DIR)/shift.sdc
 shift_parasitics $spef_files
 
 set margin $::env(SHIFT_HOLD_MARGIN)
+set path_count [expr {[info exists ::env(SHIFT_HOLD_PATHS)] ? $::env(SHIFT_HOLD_PATHS) : 3}]
 set worst [dict create]
+set pins [dict create]
 foreach corner $::env(CORNERS) {
     set paths [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
-        -group_path_count 100000 -endpoint_path_count 1]
-    puts "Shift hold: [llength $paths] endpoints at $corner with less than $margin ps of hold slack"
+        -group_path_count 1000000 -endpoint_path_count $path_count]
+    puts "Shift hold: [llength $paths] paths at $corner with less than $margin ps of hold slack"
     foreach path $paths {
         set name [get_full_name [get_property $path endpoint]]
+        set start [get_full_name [get_property $path startpoint]]
         set slack [get_property $path slack]
-        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-            dict set worst $name $slack
+        set kind [expr {[get_full_name [get_property $path startpoint_clock]] eq \
+            [get_full_name [get_property $path endpoint_clock]] ? "domain" : "crossing"}]
+        dict set pins $name 1
+        set key [list $name $start $kind]
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+            dict set worst $key $slack
         }
     }
 }
 set stream [open $::env(SHIFT_HOLD_LIST) w]
-dict for {name slack} $worst {
-    puts $stream [list $name [format %.1f $slack]]
+dict for {key slack} $worst {
+    lassign $key name start kind
+    puts $stream [list $name [format %.1f $slack] $start $kind]
 }
 close $stream
-puts "Shift hold: [dict size $worst] endpoints listed in $::env(SHIFT_HOLD_LIST)"
+puts "Shift hold: [dict size $pins] endpoints, [dict size $worst] endpoint and startpoint pairs listed in $::env(SHIFT_HOLD_LIST)"
