@@ -12,9 +12,12 @@ the outline is pinned at a die of 316.925 x 213.960 um (67,809 um2) with a
 core of 308.83 x 205.74 um. The interface specification says what the ports
 do, and the plan says how the block works inside.
 
-The block is not signed off. Figures name the run that produced them. Most
-come from run m3d (the flow of commit df7d5a6), the latest routed run of the
-frozen RTL, and its ECO stage's database; the release run will replace them.
+This is release 1.0 (commit c0f298d), and the block is not signed off: the
+README lists what is open. Figures name the run that produced them. Most come
+from the release run: run m3d's routed database (the flow of commit df7d5a6)
+with the ECO stage of commit c3da1a3, which swapped 35 cells between
+threshold-voltage flavours and kept every wire, signed off with ``make signoff``
+and read by ``make handoff`` on commit c0f298d (runs/rel1.rst).
 
 Hand-off views
 ==============
@@ -23,7 +26,7 @@ Hand-off views
 database of the flow's ECO stage, or of the base run with
 ``HANDOFF_VARIANT=base``. The views are built on demand and never kept in the
 repository. The figures of this section come from ``make handoff`` on the
-final database of run m3d (its ECO stage).
+final database of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +75,7 @@ final database of run m3d (its ECO stage).
 Every view is read back once, and ``make handoff`` fails on any mismatch
 (``make handoff-bad`` shows each check failing on a spoiled copy). The abstract
 and the netlist are read together and must agree on every port in both
-directions, and on run m3d they agreed on all 1,486 signal ports (515 north
+directions, and on the release run they agreed on all 1,486 signal ports (515 north
 and 513 south on M5, 170 east and 288 west on M4). Each SDC is read on the
 netlist with the SS libraries, and no object may go unmatched and the clocks
 must equal the source's. Both did, with 4,492 commands in ``func.sdc`` and
@@ -98,8 +101,9 @@ Pins
 ====
 
 The table summarizes the pin table that ``scripts/pin_table.tcl`` wrote from
-the routed database of run m3b; the one that ``make handoff`` wrote from run
-m3d's final database is the same file, byte for byte, as run m3c-eco2's.
+the routed database of run m3b; the one that ``make handoff`` wrote from the
+release run's final database is the same file, byte for byte, as runs m3d's and
+m3c-eco2's.
 Coordinates are pin centres. Every group is
 one run of pins 0.096 um apart. Within the command, result and lane groups
 the bits are in the order that pin placement chose, and ``pins.rst`` in the
@@ -187,11 +191,12 @@ clocks, and they should check the figures below against that budget.
 
 Insertion is the latest arrival at a register or macro clock pin, counted
 from the clock port. Skew is the latest minus the earliest arrival in the
-domain. Both were measured with ``make check-clocks`` on the final database of run
-m3d (its ECO stage), with the flow's own extraction, propagated clocks and no
+domain. Both were measured with ``make check-clocks`` on the final database of
+the release run (run m3d's routed database; the ECO's swaps touch no clock
+cell), with the flow's own extraction, propagated clocks and no
 on-chip variation. Sinks include the macro clock pins.
 
-.. list-table:: Clock insertion and skew, run m3d
+.. list-table:: Clock insertion and skew, release 1.0
    :header-rows: 1
    :widths: 16 10 12 12 12 12 12 14
 
@@ -468,7 +473,7 @@ Power
 The supply pins are the M9 straps of the block's grid, and the chip grid
 connects to them from above. Signals use M1 to M7 only.
 
-.. list-table:: Supply pins, run m3b
+.. list-table:: Supply pins, run m3b and release 1.0 (the same in the release LEF)
    :header-rows: 1
    :widths: 10 10 10 36 14 20
 
@@ -496,7 +501,7 @@ The straps run north to south, centred at y 106.920.
 The block may use 2% of the 0.7 V supply (14 mV) as static drop on each
 rail, measured from its M9 pins at the workload's power. The chip grid's drop
 to those pins adds to it and must be budgeted at the chip level. The sign-off
-analysis of run m3d gave 0.96% (6.7 mV) on the worst rail, so the block uses
+analysis of the release run gave 0.96% (6.7 mV) on the worst rail, so the block uses
 about half of its share. The macro power in the analysis is the
 specification's estimate, so the drop is an estimate too.
 
@@ -557,12 +562,13 @@ Gray read pointer back into the lane domain. Each bit must reach its first
 synchronizer flop within 800 ps of launch, and the bits of one bus may spread
 by at most 150 ps. The report measures each bit from the launch flop's clock
 pin to the first synchronizer flop's D pin, with propagated clocks and the
-late derates of the functional constraints. On the final database of run
-m3d (its ECO stage, ``make checks CHECK_VARIANT=eco``) every bus passes. The
+late derates of the functional constraints. On the final database of the
+release run (``make handoff``, and ``make checks CHECK_VARIANT=eco`` within
+``make signoff``) every bus passes. The
 worst bit is 123.6 ps and the widest spread 24.0 ps, both at SS on
 ``lane0.wptr_gray``.
 
-.. list-table:: Gray buses, run m3d
+.. list-table:: Gray buses, release 1.0
    :header-rows: 1
    :widths: 20 28 12 28 12
 
@@ -627,26 +633,24 @@ included, has a flop of its own.
 Known limitations
 =================
 
-The block is not signed off. The full sign-off run on the ECO stage's database
-of run m3d gave SIGNOFF FAIL with 21 classes passed. Setup passes in both
-modes at every corner (+23.7 ps at SS), hold passes in the functional mode at
-every corner, and the router check, the DRC deck and LVS pass their own items
-(their classes failed only on stale entries of the project's list of open
-items). The following items are open.
+The block is not signed off. The release run (``make signoff
+SIGNOFF_FLAGS=--release`` on commit c0f298d) gave SIGNOFF FAIL with 27 classes
+passed: under the release bars its two open items, in slack and clocks, fail.
+Setup passes in both modes at every corner (+23.7 ps at SS), hold passes in
+the functional mode at every corner (+2.1 ps at FF), slew and capacitance
+pass, and the router check, the DRC deck, LVS and the static IR drop pass. The
+following items are open.
 
-* Hold misses by 4.0 ps at FF in shift mode on one endpoint, a lane-to-core
+* Hold misses by 2.1 ps at FF in shift mode on one endpoint, a lane-to-core
   crossing (``u_lane[1]`` flags into its drain's ``word_empty[0]``) that the
-  functional mode times only for its maximum delay.
-* 9 pins are over the 0.32 ns slew limit at SS, by at most 2 ps (none at FF
-  or TT).
+  functional mode times only for its maximum delay. A hold miss does not
+  depend on the shift period, so a slower tester clock does not remove it.
 * The clock slew at registers reaches 62.0 ps at TT on 3 clock pins, against
   60 ps.
 * The core clock reaches 440.1 ps of insertion and 112.0 ps of skew at SS,
   against 350 ps and 80 ps (see Clocks).
-* The ECO stage now also swaps drivers for slew and slows cells on
-  shift-mode hold paths. On a copy of the same database that left no slew
-  pin over the limit and took the shift-mode miss to -2.1 ps; the stage has
-  not been signed off in that form.
+* The flow after the release (commit 59ffe37) changes the steps before
+  detailed routing for these three items; it has not been routed or signed off.
 * Macro timing rests on typical-only models and is an estimate.
 * DRC was judged on 141 of the die's 704 windows, with the markers that stock
   blocks also show left unjudged.

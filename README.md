@@ -9,54 +9,57 @@ capture engine's 512-bit trace bus passes through the block in two pipeline
 stages. The block is one flat level, `barbtail_dpa`, in ASAP7 at 1.0 GHz, with
 12 streams (`NUM_STREAMS`), 22 SRAM macros, six clock domains and scan.
 
-![Routed layout, run m3d](runs/m3d_routed.png)
+![Routed layout, release 1.0](runs/m3d_routed.png)
 
-The picture is the routed block of run `m3d` (cells coloured by unit): the
-trace bus crosses north to south in the middle third on M4 to M7, and the
+The picture is the routed block of release 1.0 (cells coloured by unit; run
+`m3d`'s routed database, whose ECO only swapped cells between flavours of the
+same shape, so the picture drawn from the release database is the same file):
+the trace bus crosses north to south in the middle third on M4 to M7, and the
 macro columns stand at the west and east edges.
 
-**Status: not signed off; release 1.0 not cut.** RTL freeze is declared
-with the RTL of commit 473db51 (the spill memory of design review rows 20 to
-22). Later RTL changes need a reason from a report, a review or a failing
-test.
+**Status: release 1.0 is cut on commit c0f298d and is not signed off.** RTL
+freeze is declared with the RTL of commit 473db51 (the spill memory of design
+review rows 20 to 22). Later RTL changes need a reason from a report, a review
+or a failing test.
 
-The routed database is run `m3d` (the flow of commit df7d5a6,
-runs/m3d.rst): slew, setup and hold are now repaired after global routing,
-before detailed routing, clock gates are clustered in pairs, and the ECO stage
-on the routed database only swaps cells between threshold-voltage flavours,
-which keeps every wire. The detailed route was clean after eight iterations,
-and the ECO swapped 27 cells. `make signoff` ran from a fresh clone of df7d5a6
-(the stages up to global routing carried over from an experiment folder on
-the same files) and gave **SIGNOFF FAIL**, 21 classes passed. Setup passes
-everywhere (+23.7 ps at SS), hold passes in the functional mode at every
-corner, and the router check, the DRC deck (0 markers) and LVS pass their own
-items. What failed:
+Release 1.0 is run m3d's routed database (the flow of commit df7d5a6,
+runs/m3d.rst) with the ECO stage of commit c3da1a3, which swapped 35 cells
+between threshold-voltage flavours and kept every wire. On commit c0f298d,
+`make signoff SIGNOFF_FLAGS=--release` ran from a fresh clone whose build
+folder held the stages up to the ECO (unchanged in content, so not redone),
+then `make handoff` (runs/rel1.rst). The sign-off command gave
+**SIGNOFF FAIL**, 27 classes passed; under the release bars the two open items
+(slack and clocks, one item each) fail. Setup passes everywhere (+23.7 ps at
+SS), hold passes in the functional mode at every corner (+2.1 ps at FF), slew
+and capacitance pass, the router check, the DRC deck (0 markers), LVS and the
+static IR drop (0.96%) pass, and the record matches `runs/signoff.csv`
+(written by a `--record` run on the same database just before).
 
-- lvs, drc and routing only on their pending rows, written for run m3c-eco2,
-  which no longer fail; the rows are removed;
-- electrical: 9 pins at 320.1 to 322.0 ps of slew at SS, against 320 ps;
-- record: `runs/signoff.csv` holds an earlier run's setup slack;
-- open: hold in shift mode at FF, -4.0 ps on one lane-to-core crossing, and
-  clock slew at TT, 62.0 ps on 3 of 25,550 clock pins, against 60 ps.
+Open, each with its cause in `signoff/pending`:
 
-Own checks on the same database pass but check-clocks at SS: the core clock
-reads 440.1 ps and 112.0 ps of skew, against 350 and 80 ps, behind clock gates
-that the leaf split gave a second load; the trace clock now meets both caps
-(316.1 ps, 41.7 ps).
+- hold in shift mode at FF, -2.1 ps on one endpoint (a lane-to-core crossing
+  into `u_lane[1].u_path.u_drain.word_empty[0]`, which the functional mode
+  times only for its maximum delay; its path has no cell left with a slower
+  flavour);
+- clock slew at TT, 62.0 ps on 3 of 25,550 clock pins against 60 ps;
+- core clock insertion and skew at SS, 440.1 ps and 112.0 ps against 350 ps
+  and 80 ps (`make check-clocks`; clock gates sized for one leaf buffer drive
+  two since the leaf split); every other clock, and every clock at FF, meets
+  both caps.
 
-After the run the ECO stage gained two swap steps, both tried on a copy of
-m3d's routed database and not yet signed off: faster drivers for pins over the
-slew limit (the 9 pins at SS fall to none with 2 swaps) and slower cells on
-the functional paths of pins short of hold in shift mode (the crossing above
-goes from -4.0 to -2.1 ps, as its path has only three cells that can be made
-slower).
+Every other class of the sign-off command passes or has nothing to judge
+(frozen, antenna, rebuilt, levels and faults are not applicable), and every own
+check of `make checks` passes but check-clocks at SS.
 
-Earlier runs: `m3c` (commit b0daa04, runs/m3c.rst), SIGNOFF OPEN with 25
-classes passed but setup -31.0 ps, hold -16.4 ps (FF, shift), 134 slew pins
-and clock slew 80.6 ps at TT open; its ECO stages `m3c-eco` and `m3c-eco2`
-routed changed nets around held wiring and failed on spacing violations and
-shorts (runs/m3c_eco.rst, runs/m3c_eco2.rst), which is why that approach
-was given up.
+After the release, commit 59ffe37 changes the flow before detailed routing for
+these three misses: the leaf split runs at 35 ps in two rounds and sizes the
+clock gates above split nets back to their delay, and the shift-mode list
+pairs each pin with its startpoints so that crossings get a hold cell after
+global routing. On run m3d's tree its global route read setup +30.2 ps, hold
++23.2 ps (SS) and +10.0 ps (FF), one shift-mode hold cell (at
+`word_empty[0]`), no clock pin over 35 ps in the placement estimate and the
+core clock's estimated skew at SS down from 99.1 ps to 74.5 ps. It has not
+yet been routed and signed off.
 
 Each open item stands in `signoff/pending` with its cause. Figures below name
 their run and commit. The CI of commit 98c6f4e on a clean clone with an empty
@@ -69,25 +72,25 @@ wording of two older run records.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | met: +23.7 ps at SS after the ECO's 27 swaps (the routed database before them: -1.2 ps on 2 endpoints on the flow's extraction); m3c: -31.0 ps on 82 | `m3d` on df7d5a6, sign-off; `m3c` on b0daa04 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | met: +23.7 ps at SS (+221.7 ps at TT, +281.5 ps at FF) after the ECO's 35 swaps (the routed database before them: -1.2 ps on 2 endpoints on the flow's extraction); m3c: -31.0 ps on 82 | release 1.0 on c0f298d, sign-off; `m3c` on b0daa04 |
 | Lane and trace clocks, setup at SS | 2.5597 ns, 2.0 ns | met after the tree (lane paths at most 941 ps of 2,560, trace 406 of 2,000) | `m2a` |
-| Hold at SS and FF | no violation | func met at every corner (+2.1 ps at FF, +15.0 ps at SS, +10.4 ps at TT); shift at FF -4.0 ps on 1 endpoint (a lane-to-core crossing that func times only for its maximum delay), open; m3c: -8.8 ps func and -16.4 ps shift at FF | `m3d` on df7d5a6, sign-off |
-| Stream-symbol throughput | at most 264 core cycles | 264 | testbench `workload` on d63eafd |
-| Symbol with every stream analysed | under 4,300 core cycles | 3,168 (12 streams) | testbench `workload` on d63eafd |
-| Lane port to core register | 2 lane plus 6 core cycles (11.12 ns at the fastest lane clock) | 10.35 ns worst over 20 clock phases at both lane clock extremes, with the caps for lane insertion, Gray pointer delay and core skew added to the simulated 9.12 ns | `make check-latency`, with m3d's checks |
-| One symbol of lane skew absorbed | no section lost | met: `review_skew` and `spill_full_bank` pass with the spill memory | testbench on 94b380d |
-| Cells | planned size 143,282 (synthesis of the frozen RTL), ceiling 286,000 | 143,260 synthesized, 153,613 in the final database | `m3d`, sign-off and `make check-utilization` |
-| Starting utilization, outline | 52%, 3:2, die at most 68,000 um2 | 52.13% starting, 54.54% final; core 308.83 x 205.74 um, die 67,809 um2, pinned in the flow configuration | `m3d`, `make check-utilization`, floorplan check |
-| SLVT share | at most 25% | 8.8% of cells in the ECO's database | `m3d`, `make check-vt` |
-| Gray pointers | 800 ps, 150 ps spread | at most 123.6 ps and 24.0 ps spread at SS, 61.8 ps and 11.3 ps at FF (routed parasitics, one extraction) | `m3d`, `make check-gray`, `make handoff` |
-| Clock insertion and skew | 350 ps, 80 ps | routed, at SS: core 440.1 ps and 112.0 ps, open (clock gates sized for one leaf buffer drive two since the leaf split; m3c without it: 392.9 ps and 59.7 ps); trace 316.1 ps and 41.7 ps with the gate pairs (m3c 339.4 ps and 96.7 ps); lanes at most 143.4 ps and 19.3 ps; at FF every clock met (core 299.5 ps, 66.7 ps) | `m3d` on df7d5a6, `make check-clocks` |
-| Scan chains | 16, longest about 2,100 flops | 16 stitched, longest 2,075 flops; shift simulation passes through all 16 chains of the final netlist (2,331 shift cycles) | `m3d`, `make check-scan`, `make check-floorplan` |
-| No control output unknown after reset | four-state simulation | passes | `make check-reset-x` on the RTL of 473db51, with m3d's checks |
-| Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89 | `m3d`, sign-off |
-| DRC, LVS, antennas | clean | DRC deck 0 markers (the class's sample of 141 windows; stock-block markers not judged), LVS and the router check (0 violations) pass their items; the classes failed only on their stale pending rows, now removed | `m3d`, sign-off |
-| Slew, capacitance | Liberty's limits | 9 pins at SS at 320.1 to 322.0 ps against 320 ps, none at FF or TT, open (m3c: 134); clock slew at TT 62.0 ps on 3 pins against 60 ps, open (m3c: 80.6 ps on 26) | `m3d`, sign-off |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); survivors 2 and 100 have no port-visible test, 23, 27 and 103 are argued not visible (runs/review_bench_faults.rst) | 94b380d |
-| Coverage | 90% lines and branches | 99.66% lines, 98.87% branches | 94b380d |
+| Hold at SS and FF | no violation | func met at every corner (+2.1 ps at FF, +15.0 ps at SS, +10.4 ps at TT); shift at FF -2.1 ps on 1 endpoint (a lane-to-core crossing that func times only for its maximum delay), open; m3d: -4.0 ps shift; m3c: -8.8 ps func and -16.4 ps shift at FF | release 1.0 on c0f298d, sign-off |
+| Stream-symbol throughput | at most 264 core cycles | 264 | release 1.0 on c0f298d, sign-off (bench, goal) |
+| Symbol with every stream analysed | under 4,300 core cycles | 3,168 (12 streams) | release 1.0 on c0f298d, sign-off (bench, goal) |
+| Lane port to core register | 2 lane plus 6 core cycles (11.12 ns at the fastest lane clock) | 10.35 ns worst over 20 clock phases at both lane clock extremes, with the caps for lane insertion, Gray pointer delay and core skew added to the simulated 9.12 ns | release 1.0 on c0f298d, `make check-latency` |
+| One symbol of lane skew absorbed | no section lost | met: `review_skew` and `spill_full_bank` pass with the spill memory | release 1.0 on c0f298d, sign-off (bench) |
+| Cells | planned size 143,282 (synthesis of the frozen RTL), ceiling 286,000 | 143,260 synthesized, 153,613 in the final database | release 1.0 on c0f298d, sign-off and `make check-utilization` |
+| Starting utilization, outline | 52%, 3:2, die at most 68,000 um2 | 52.13% starting, 54.54% final; core 308.83 x 205.74 um, die 67,809 um2, pinned in the flow configuration | release 1.0 on c0f298d, `make check-utilization`, floorplan check, sign-off goal |
+| SLVT share | at most 25% | 8.8% of cells (13,482 of 153,613) in the ECO's database | release 1.0 on c0f298d, `make check-vt` |
+| Gray pointers | 800 ps, 150 ps spread | at most 123.6 ps and 24.0 ps spread at SS, 61.8 ps and 11.3 ps at FF (routed parasitics, one extraction) | release 1.0 on c0f298d, `make check-gray`, `make handoff` |
+| Clock insertion and skew | 350 ps, 80 ps | routed, at SS: core 440.1 ps and 112.0 ps, open (clock gates sized for one leaf buffer drive two since the leaf split; m3c without it: 392.9 ps and 59.7 ps); trace 316.1 ps and 41.7 ps with the gate pairs (m3c 339.4 ps and 96.7 ps); lanes at most 143.4 ps and 19.3 ps; at FF every clock met (core 299.5 ps, 66.7 ps) | release 1.0 on c0f298d, `make check-clocks` |
+| Scan chains | 16, longest about 2,100 flops | 16 stitched, longest 2,075 flops; shift simulation passes through all 16 chains of the final netlist (2,331 shift cycles) | release 1.0 on c0f298d, `make check-scan`, `make check-floorplan` |
+| No control output unknown after reset | four-state simulation | passes | release 1.0 on c0f298d, `make check-reset-x` |
+| Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89 | release 1.0 on c0f298d, sign-off |
+| DRC, LVS, antennas | clean | DRC deck 0 markers (the class's sample of 141 windows; stock-block markers not judged), LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) and the router check (0 violations) pass; antennas not judged (N/A: "the kit has no antenna rules") | release 1.0 on c0f298d, sign-off |
+| Slew, capacitance | Liberty's limits | met at every corner (9 pins at SS in m3d before the ECO's slew swaps; m3c: 134); clock slew at TT 62.0 ps on 3 pins against 60 ps, open (m3c: 80.6 ps on 26) | release 1.0 on c0f298d, sign-off |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); survivors 2 and 100 have no port-visible test, 23, 27 and 103 are argued not visible (runs/review_bench_faults.rst) | release 1.0 on c0f298d, sign-off (mutants) |
+| Coverage | 90% lines and branches | 99.66% lines, 98.87% branches | release 1.0 on c0f298d, sign-off (coverage) |
 
 Open items stand in `signoff/pending` with their figures.
 
