@@ -73,7 +73,7 @@ wording of two older run records.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 1.0 GHz | met: +23.7 ps at SS (+221.7 ps at TT, +281.5 ps at FF) after the ECO's 35 swaps (the routed database before them: -1.2 ps on 2 endpoints on the flow's extraction); m3c: -31.0 ps on 82 | release 1.0 on c0f298d, sign-off; `m3c` on b0daa04 |
-| Lane and trace clocks, setup at SS | 2.5597 ns, 2.0 ns | met after the tree (lane paths at most 941 ps of 2,560, trace 406 of 2,000) | `m2a` |
+| Lane and trace clocks, setup at SS | 2.5597 ns, 2.0 ns | met: setup passes for every clock at every corner, the worst path of the block being the core clock's +23.7 ps (at the tree step of m2a, lane paths took at most 941 ps of 2,560 and trace paths 406 of 2,000) | release 1.0 on c0f298d, sign-off; `m2a` |
 | Hold at SS and FF | no violation | func met at every corner (+2.1 ps at FF, +15.0 ps at SS, +10.4 ps at TT); shift at FF -2.1 ps on 1 endpoint (a lane-to-core crossing that func times only for its maximum delay), open; m3d: -4.0 ps shift; m3c: -8.8 ps func and -16.4 ps shift at FF | release 1.0 on c0f298d, sign-off |
 | Stream-symbol throughput | at most 264 core cycles | 264 | release 1.0 on c0f298d, sign-off (bench, goal) |
 | Symbol with every stream analysed | under 4,300 core cycles | 3,168 (12 streams) | release 1.0 on c0f298d, sign-off (bench, goal) |
