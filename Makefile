@@ -38,7 +38,9 @@ ci:
 # Full sign-off: the flow to GDS, the ECO stage on the routed database, every check
 # of the sign-off command and then our own scripts, both on the ECO's database. It
 # takes hours and runs outside continuous integration. SIGNOFF_FLAGS passes options
-# to the sign-off command, for a release run: make signoff SIGNOFF_FLAGS="--release --record"
+# to the sign-off command, for a release run: make signoff SIGNOFF_FLAGS=--release.
+# The command refuses --record beside --release, so the record (runs/signoff.csv)
+# is written first by a run of its own: signoff run $(CONFIG) --record --out build/signoff/record
 SIGNOFF_FLAGS ?=
 signoff: flow-eco-final
 	@failed=0; \

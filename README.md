@@ -146,6 +146,6 @@ ASAP7 kit as installed under `$FLOW_HOME/platforms/asap7`.
 | `make flow-eco` | ECO on the routed database, as the flow variant `eco`: cells on failing setup paths take a faster threshold-voltage flavour and cells on failing hold paths a slower one, each where the other check leaves room; a swap keeps every wire, and the stage fails on any change that is not a swap in place; `make flow-eco-final` redoes it only when its inputs change |
 | `make handoff` | hand-off views in `build/handoff` from the ECO database (`HANDOFF_VARIANT=base` for the flow's): GDS, netlist, SPEF and a Liberty model for SS and FF, SDC of both modes written for the block's ports, LEF, the Gray-bus report and the pin table, each view read back once; `make handoff-bad` shows each read-back failing on a spoiled copy |
 | `make checks` | the project's own checks: `check-reset-x`, `check-gray`, `check-utilization`, `check-vt`, `check-clocks`, `check-scan` on the final database, `check-floorplan` on the detailed placement and `check-latency` on the RTL, each with a failing twin `check-*-bad` |
-| `make signoff` | the flow to GDS, the ECO stage, `signoff run` (options in `SIGNOFF_FLAGS`, for a release `--release --record`) with every check on the ECO's database (the configuration's default variant), then `make checks CHECK_VARIANT=eco`; stages whose inputs are unchanged in content are not redone (`scripts/stamps.py`) |
+| `make signoff` | the flow to GDS, the ECO stage, `signoff run` (options in `SIGNOFF_FLAGS`, for a release `--release`; the command takes `--record` only in a run of its own, `signoff run signoff/barbtail_dpa.toml --record`, made first) with every check on the ECO's database (the configuration's default variant), then `make checks CHECK_VARIANT=eco`; stages whose inputs are unchanged in content are not redone (`scripts/stamps.py`) |
 | `make ci-flow` | placement, early sign-off and floorplan check |
 | `make ci` | everything that continuous integration runs |
