@@ -31,9 +31,10 @@ then `make handoff` (runs/rel1.rst). The sign-off command gave
 **SIGNOFF FAIL**, 27 classes passed; under the release bars the two open items
 (slack and clocks, one item each) fail. Setup passes everywhere (+23.7 ps at
 SS), hold passes in the functional mode at every corner (+2.1 ps at FF), slew
-and capacitance pass, the router check, the DRC deck (0 markers), LVS and the
-static IR drop (0.96%) pass, and the record matches `runs/signoff.csv`
-(written by a `--record` run on the same database just before).
+and capacitance pass, the router check, the DRC deck (0 markers in its sample
+of 141 windows), LVS and the static IR drop (0.96%) pass, and the record
+matches `runs/signoff.csv` (written by a `--record` run on the same database
+just before).
 
 Open, each with its cause in `signoff/pending`:
 
