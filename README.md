@@ -63,11 +63,11 @@ core clock's estimated skew at SS down from 99.1 ps to 74.5 ps. It has not
 yet been routed and signed off.
 
 Each open item stands in `signoff/pending` with its cause. Figures below name
-their run and commit. The CI of commit 98c6f4e on a clean clone with an empty
-HOME passed: 6 passed and 0 failed in 1,375 s, with the project's own checks
-of run m3d beside it (77cd1f7: the same in 1,395 s beside the sign-off run;
-f255941: 1,324 s beside the detailed route). Later commits change only the
-wording of two older run records.
+their run and commit. The CI of commit c43a8e9 on a clean clone with an empty
+HOME passed: 6 passed and 0 failed in 1,375 s, beside the detailed route of the
+flow of 59ffe37 (earlier: 98c6f4e, 1,375 s beside own checks; 77cd1f7,
+1,395 s beside a sign-off run). Later commits change only this line of the
+README.
 
 ## Targets against results
 
