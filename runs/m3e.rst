@@ -16,9 +16,9 @@ steps before detailed routing:
 
 This record is partial: ``make signoff`` ran in a fresh clone of 59ffe37 whose
 build folder held m3d's stages up to the tree and the global route below, and
-the detailed route ended clean; the ECO stage, the sign-off run and the own
-checks were still running when this record was written, so its figures stop at
-the detailed route.
+the detailed route ended clean and the ECO stage ran; the sign-off run and
+the own checks were still running when this record was written, so its figures
+stop at the ECO's table on the flow's extraction.
 
 Global route
 ------------
@@ -69,10 +69,40 @@ The router (jemalloc, eight threads) was clean after eight iterations in
 The router ran beside a CI run and the tail of the release run's own checks,
 which may account for part of the longer time.
 
+ECO stage
+---------
+
+The ECO's table (``eco_result.rpt``) on the flow's extraction::
+
+    figure                       before     repair     routed
+    setup_slow                      2.7        7.5        7.5
+    hold_slow                      19.3       19.3       19.3
+    max_slew_slow                     6          0          0
+    hold_fast                      -3.9        2.0        2.0
+    hold_endpoints_fast               7          0          0
+    swapped_cells                    24
+    setup_swaps                      11
+    hold_swaps                       11
+    shift_swaps                       0
+    slew_swaps                        2
+
+The shift-mode session on the routed database no longer listed
+``word_empty[0]``; the pins it listed under 2 ps at FF were paths within lane
+0's parser, the worst at -1.8 ps, whose paths had no cell with a slower
+flavour::
+
+    ECO: shift-mode pin u_lane[0].u_parser.u_unpack.pair_tag[6]$_DFF_P_/D (-1.8 ps), 0 of 0 cells of its path made slower
+
+On run m3d's database the sign-off read such lane-parser pins as passing while
+the flow's extraction read them up to 2.9 ps short, so the sign-off decides.
+Setup read +2.7 ps before the swaps (m3d: -1.2 ps). The setup swaps work only
+on endpoints under 5 ps, so it ends at +7.5 ps, where m3d's 21 swaps had
+ended at +23.6 ps.
+
 Next
 ----
 
-- Read the ECO's table and the sign-off of this database: shift-mode hold at
+- Read the sign-off of this database: shift-mode hold at
   ``word_empty[0]``, clock slew at TT, and core clock insertion and skew at SS
   (``make check-clocks``), against the release's -2.1 ps, 62.0 ps and
   440.1 ps / 112.0 ps.

@@ -68,8 +68,8 @@ HOME passed: 6 passed and 0 failed in 1,375 s, beside the detailed route of the
 flow of 59ffe37 (earlier: 98c6f4e, 1,375 s beside own checks; 77cd1f7,
 1,395 s beside a sign-off run). Later commits change only this line of the
 README and add the partial record of run m3e (runs/m3e.rst: the flow of
-59ffe37 routed clean after eight iterations; its ECO and sign-off not yet
-read).
+59ffe37 routed clean after eight iterations, and its ECO's table; its
+sign-off not yet read).
 
 ## Targets against results
 
