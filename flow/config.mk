@@ -101,15 +101,23 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # Planned core tree (cts_core_tree.tcl): registers per leaf and the largest spread of a
 # leaf (width plus height in um), nodes per first- and second-level branch, trunk and arm
 # repeater spacing in um, halvings of the core down to the taps (0 groups the nodes by
-# count up to one root instead) and halvings per buffered stage, and the wide rule of the
-# nets above the taps (layer and width, layer and spacing, in um)
+# count up to one root instead), loads per tap, halvings per buffered stage, the cells
+# of the trunk and of the buffered halvings, and the wide rule of the nets above the
+# taps (layer and width, layer and spacing, in um). Inverters in the trunk and at the
+# halvings save about a third of the delay above the taps: at the tree step of run m3e
+# with M5 clock wires, the core clock at SS read 381.7 ps with buffers there and
+# 359.1 ps with INVx13 (two in the trunk), the latest registers on the two taps with
+# 14 and 17 loads.
 export CORE_CLOCK_LEAF_SIZE     = 32
 export CORE_CLOCK_LEAF_DIAMETER = 80
 export CORE_CLOCK_BRANCH_SIZES  = 8 8
-export CORE_CLOCK_TRUNK_SPACING = 60
+export CORE_CLOCK_TRUNK_SPACING = 90
 export CORE_CLOCK_ARM_SPACING   = 80
 export CORE_CLOCK_TAP_LEVELS    = 4
+export CORE_CLOCK_TAP_FANOUT    = 8
 export CORE_CLOCK_SPLITS_PER_STAGE = 2
+export CORE_CLOCK_TRUNK_MASTER  = INVx13_ASAP7_75t_SL
+export CORE_CLOCK_SPLIT_MASTER  = INVx13_ASAP7_75t_SL
 export CORE_CLOCK_NDR_WIDTH     = M5 0.12 M6 0.16 M7 0.16
 export CORE_CLOCK_NDR_SPACING   = M5 0.048 M6 0.064 M7 0.064
 export HOLD_SLACK_MARGIN = 10

@@ -13,7 +13,13 @@ set branch_sizes $::env(CORE_CLOCK_BRANCH_SIZES)
 set trunk_spacing $::env(CORE_CLOCK_TRUNK_SPACING)
 set leaf_master BUFx12f_ASAP7_75t_SL
 set branch_master BUFx16f_ASAP7_75t_SL
-set trunk_master BUFx24_ASAP7_75t_SL
+# Trunk repeaters and split drivers may be inverters, which take about half a
+# buffer's delay (INVx13 12 ps against BUFx24 25 ps at SS for a 12 fF load). The trunk
+# then has an even number of them, and the splits' buffered levels must be even in
+# number: the polarity walk at the end stops the flow on any register clocked inverted.
+set trunk_master $::env(CORE_CLOCK_TRUNK_MASTER)
+set split_master $::env(CORE_CLOCK_SPLIT_MASTER)
+set arm_master BUFx24_ASAP7_75t_SL
 
 # Current core tree
 # Walk the core clock from its pin through the tree builder's cells (clkbuf,
@@ -278,7 +284,7 @@ proc core_clock_arm {net x y child} {
         set arm_x [expr {$x + ($child_x - $x) * $fraction}]
         set arm_y [expr {$y + ($child_y - $y) * $fraction}]
         set name core_clk_arm_[incr ::core_clock(arms)]
-        lassign [core_clock_driver $name $::core_clock(split_master) $arm_x $arm_y] inst arm_net
+        lassign [core_clock_driver $name $::core_clock(arm_master) $arm_x $arm_y] inst arm_net
         $input connect $arm_net
         set input [$inst findITerm A]
     }
@@ -287,7 +293,11 @@ proc core_clock_arm {net x y child} {
 
 # Tree from the taps up
 # A tap drives the first-level nodes of its region, through second-level branch
-# buffers if a second branch size is given, and sits at their centre. A split
+# buffers if a second branch size is given, and sits at their centre. A region with
+# more loads than a tap's fanout gets several taps, each at the centre of its group:
+# in run m3e the regions of the command buffers and the peak tables held 13 to 17
+# second-level buffers on one tap, and their registers were the latest of the core
+# clock by about 15 ps. A split
 # node sits halfway between its children, so that the arms to both have the same
 # length. Only every n-th halving gets a buffer, and the halvings between are
 # branch points of its net. Long arms get repeaters.
@@ -298,13 +308,17 @@ proc core_clock_build {tree depth} {
         if {[llength $::core_clock(branch_sizes)] > 1} {
             set loads [core_clock_branch 2 $content $::core_clock(branch_sizes) $::core_clock(branch_master)]
         }
-        lassign [core_clock_centre $loads] x y
-        set name core_clk_tap_[incr ::core_clock(taps)]
-        lassign [core_clock_driver $name $::core_clock(tap_master) $x $y] inst net
-        foreach load $loads {
-            [lindex $load 2] connect $net
+        set taps {}
+        foreach group [core_clock_groups $loads $::core_clock(tap_fanout)] {
+            lassign [core_clock_centre $group] x y
+            set name core_clk_tap_[incr ::core_clock(taps)]
+            lassign [core_clock_driver $name $::core_clock(tap_master) $x $y] inst net
+            foreach load $group {
+                [lindex $load 2] connect $net
+            }
+            lappend taps [list $x $y [$inst findITerm A]]
         }
-        return [list [list $x $y [$inst findITerm A]]]
+        return $taps
     }
     set points {}
     set loads {}
@@ -327,8 +341,8 @@ proc core_clock_build {tree depth} {
 
 set tap_levels $::env(CORE_CLOCK_TAP_LEVELS)
 array set ::core_clock [list arm_spacing $::env(CORE_CLOCK_ARM_SPACING) branch_sizes $branch_sizes \
-    branch_master $branch_master tap_master BUFx16f_ASAP7_75t_SL split_master BUFx24_ASAP7_75t_SL \
-    splits_per_stage $::env(CORE_CLOCK_SPLITS_PER_STAGE) taps -1 splits -1 arms -1]
+    branch_master $branch_master tap_master BUFx16f_ASAP7_75t_SL split_master $split_master arm_master $arm_master \
+    splits_per_stage $::env(CORE_CLOCK_SPLITS_PER_STAGE) tap_fanout $::env(CORE_CLOCK_TAP_FANOUT) taps -1 splits -1 arms -1]
 if {$tap_levels > 0} {
     set node_xs [lsort -real [lmap node $nodes {lindex $node 0}]]
     set node_ys [lsort -real [lmap node $nodes {lindex $node 1}]]
@@ -353,6 +367,9 @@ set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set units [$block getDbUnitsPerMicron]
 set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
 set repeaters [expr {max(0, int(ceil($length / ($trunk_spacing * $units))) - 1)}]
+if {[string match INV* $trunk_master] && $repeaters % 2 == 0} {
+    incr repeaters
+}
 set input $root_input
 for {set stage $repeaters} {$stage >= 0} {incr stage -1} {
     set fraction [expr {double($stage) / ($repeaters + 1)}]
@@ -374,7 +391,43 @@ if {[llength $other_loads]} {
         $iterm connect $net
     }
 }
-utl::info FLW 953 "Clock tree: core_clk with [expr {$repeaters + 1}] trunk buffers, $level tree levels, [llength $leaves] ungated and $gate_leaves gated leaves."
+utl::info FLW 953 "Clock tree: core_clk with [expr {$repeaters + 1}] trunk cells ($trunk_master), $level tree levels, [llength $leaves] ungated and $gate_leaves gated leaves."
+
+# Polarity
+# Every register and clock gate on the core clock must see an even number of
+# inverters from the pin.
+set inverted 0
+set reached 0
+set pending [list [list $source_net 0]]
+while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match BUF* $master_name] || [string match INV* $master_name]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending [list $output [expr {$parity ^ [string match INV* $master_name]}]]
+            }
+            continue
+        }
+        if {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pending [list [[$inst findITerm GCLK] getNet] $parity]
+        }
+        if {[[$iterm getMTerm] getName] in {CLK}} {
+            incr reached
+            incr inverted $parity
+        }
+    }
+}
+if {$inverted > 0} {
+    utl::error FLW 958 "Clock tree: $inverted of $reached core clock pins see an odd number of inverters (trunk $trunk_master, splits $split_master)."
+}
+utl::info FLW 959 "Clock tree: $reached core clock pins, each behind an even number of inverters."
 
 # Wide wires above the taps
 # The trunk, split, arm and upper branch nets carry the longest runs of the tree,
