@@ -294,10 +294,12 @@ proc core_clock_arm {net x y child} {
 # Tree from the taps up
 # A tap drives the first-level nodes of its region, through second-level branch
 # buffers if a second branch size is given, and sits at their centre. A region with
-# more loads than a tap's fanout gets several taps, each at the centre of its group:
-# in run m3e the regions of the command buffers and the peak tables held 13 to 17
-# second-level buffers on one tap, and their registers were the latest of the core
-# clock by about 15 ps. A split
+# more loads than a tap's fanout gets several taps side by side at the region's
+# centre, each driving one group: in run m3e the regions of the command buffers and
+# the peak tables held 13 to 17 second-level buffers on one tap, and their registers
+# were the latest of the core clock by about 15 ps. Taps at their groups' centres
+# (a trial) moved one 88 um from its split driver, which then took an arm repeater
+# and made its registers 20 ps later than any other. A split
 # node sits halfway between its children, so that the arms to both have the same
 # length. Only every n-th halving gets a buffer, and the halvings between are
 # branch points of its net. Long arms get repeaters.
@@ -309,8 +311,8 @@ proc core_clock_build {tree depth} {
             set loads [core_clock_branch 2 $content $::core_clock(branch_sizes) $::core_clock(branch_master)]
         }
         set taps {}
+        lassign [core_clock_centre $loads] x y
         foreach group [core_clock_groups $loads $::core_clock(tap_fanout)] {
-            lassign [core_clock_centre $group] x y
             set name core_clk_tap_[incr ::core_clock(taps)]
             lassign [core_clock_driver $name $::core_clock(tap_master) $x $y] inst net
             foreach load $group {
