@@ -1,5 +1,5 @@
-Clock gates sized after the leaf split, crossings held (run m3e, partial)
-========================================================================
+Clock gates sized after the leaf split, crossings held (run m3e)
+===============================================================
 
 Run m3e is the flow of commit 59ffe37, the first after release 1.0. It keeps
 the synthesis, floorplan, placement and clock tree of run m3d and changes the
@@ -14,11 +14,12 @@ steps before detailed routing:
   (``flow/shift_hold_list.tcl``, ``flow/grt_repair.tcl``). The ECO walks a
   crossing's own functional setup path.
 
-This record is partial: ``make signoff`` ran in a fresh clone of 59ffe37 whose
-build folder held m3d's stages up to the tree and the global route below, and
-the detailed route ended clean and the ECO stage ran; the sign-off run and
-the own checks were still running when this record was written, so its figures
-stop at the ECO's table on the flow's extraction.
+``make signoff`` ran in a fresh clone of 59ffe37 whose build folder held
+m3d's stages up to the tree and the global route below. The detailed route
+and the ECO stage ran in one session; that session ended during the sign-off
+run, and the next one ran ``make signoff`` again in the same clone, which
+redid only the GDS merge (stages unchanged in content are not redone), the
+sign-off run (1 h 20 min, 18.8 GB peak) and the own checks.
 
 Global route
 ------------
@@ -99,12 +100,88 @@ Setup read +2.7 ps before the swaps (m3d: -1.2 ps). The setup swaps work only
 on endpoints under 5 ps, so it ends at +7.5 ps, where m3d's 21 swaps had
 ended at +23.6 ps.
 
-Next
-----
+Sign-off
+--------
 
-- Read the sign-off of this database: shift-mode hold at
-  ``word_empty[0]``, clock slew at TT, and core clock insertion and skew at SS
-  (``make check-clocks``), against the release's -2.1 ps, 62.0 ps and
-  440.1 ps / 112.0 ps.
-- The core clock's insertion cap needs a shorter tree as well (ten buffer
-  stages; run m3c read 392.9 ps without any split).
+``signoff run`` on the ECO's database (``build/signoff/full``)::
+
+    FAIL  slack        48 of 49 items passed, 1358 s
+    FAIL  clocks       40 of 41 items passed, 2976 s
+    SIGNOFF FAIL barbtail_dpa (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The one failing item of each class is its pending row, which the command
+fails because nothing fails under it anymore::
+
+    pending/* fail nothing fails under the pending row barbtail_dpa:slack: remove the row
+    pending/* fail nothing fails under the pending row barbtail_dpa:clocks: remove the row
+
+Both rows were taken out, and ``signoff run --only slack,clocks`` on the same
+database with the shortened list (``build/signoff/rows``) gave::
+
+    PASS  slack        48 of 48 items passed, 564 s
+    PASS  clocks       40 of 40 items passed, 2066 s
+
+That run is no sign-off (``--only``); with the full run above, every class of
+the command passes on this database or has nothing to judge. Figures of the
+full run:
+
+==============================  ==========================================
+Figure                          m3e (release 1.0 in brackets)
+==============================  ==========================================
+setup, func, SS                 +7.5 ps (+23.7)
+setup, func, TT / FF            +223.4 / +278.2 ps
+hold, func, FF / SS / TT        +2.0 / +19.3 / +9.3 ps (+2.1 / +15.0 / +10.4)
+hold, shift, FF                 +2.0 ps (-2.1 on ``word_empty[0]``)
+clock slew, TT                  45.3 ps, 0 of 25,550 pins over 60 (62.0 ps on 3)
+core port skew, SS              23.7 ps against 50
+router / DRC sample / LVS       0 / 0 in 141 windows / pass
+IR drop, worst rail             0.96%
+power                           160.2 mW
+cells                           153,875 placed
+==============================  ==========================================
+
+The worst setup path runs from a stream router queue register to a stream
+buffer's address pin (``g_queue[0].issue_stream[3]`` to
+``u_stream[10]...u_macro/addr_in[1]``); the worst hold paths at FF, in both
+modes, end on a spill bank's scan input (``copy_data[55]/SI``).
+
+Own checks
+----------
+
+``make -k checks CHECK_VARIANT=eco``: reset-x, Gray (123.5 ps worst bit and
+23.3 ps widest spread at SS), utilization (52.13% starting, 54.61% final),
+SLVT share (8.8%), scan shift (16 chains, 2,331 shift cycles), lane latency
+(10.35 ns of 11.12 ns) and the floorplan check pass. The clock check fails at
+SS on the core clock only::
+
+    clocks: core_clk   22712 sinks, 26 macro pins, insertion   386.4 ps, skew    60.9 ps  FAIL
+    clocks: trace_clk   1028 sinks,  0 macro pins, insertion   319.0 ps, skew    44.8 ps  ok
+    clocks: core_clk   22712 sinks, 26 macro pins, insertion   279.8 ps, skew    49.4 ps  ok   (FF)
+
+Against release 1.0 (440.1 ps, 112.0 ps) the gate sizing took 53.7 ps of
+insertion and 51.1 ps of skew off, so skew now passes; insertion is 36.4 ps
+over the cap. The latest register is ``u_peak.g_table[36].pair_value[3]``
+behind its pair gate and a gate leaf, and the earliest 325.5 ps, so the tree
+itself, not its spread, holds the miss.
+
+Cause of the remaining miss
+---------------------------
+
+The clock path to an ungated register at SS on the routed parasitics has ten
+buffers after the port: three trunk repeaters, the root, an arm repeater, the
+quadrant driver, the tap, two branch levels and the leaf. Each takes 25 to
+30 ps, and the wires between them 7 to 16 ps::
+
+    core_clk (in)                     8.7
+    core_clk_trunk_0..2 (BUFx24)     24.7  25.2  25.6  (+7.6  7.9  10.5 wire)
+    core_clk_h_0_4      (BUFx24)     30.1  (+15.7)
+    core_clk_arm_3      (BUFx24)     30.2  (+7.5)
+    core_clk_h_2_3      (BUFx24)     27.7  (+12.2)
+    core_clk_tap_13     (BUFx16f)    25.6  (+7.1)
+    core_clk_branch_2_54 (BUFx16f)   25.5  (+7.3)
+    core_clk_branch_1_55 (BUFx16f)   29.2  (+6.8)
+    core_clk_leaf_442   (BUFx12f)    24.7  (+2.5)   -> 362.2 ps at the register
+
+The pin stands at the east edge's middle (fixed by the architecture), 163 um
+from the root at the centre of the sinks. Commits 4fdfa04 and 0965af7 take
+the trunk and the halvings to inverters and cap the loads per tap (run m3f).
