@@ -104,10 +104,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # count up to one root instead), loads per tap, halvings per buffered stage, the cells
 # of the trunk and of the buffered halvings, and the wide rule of the nets above the
 # taps (layer and width, layer and spacing, in um). Inverters in the trunk and at the
-# halvings save about a third of the delay above the taps: at the tree step of run m3e
-# with M5 clock wires, the core clock at SS read 381.7 ps with buffers there and
-# 359.1 ps with INVx13 (two in the trunk), the latest registers on the two taps with
-# 14 and 17 loads.
+# halvings save about a third of the delay above the taps. At the tree step on the
+# placement of run m3e, with M5 clock wires, the core clock at SS read 381.7 ps with
+# buffers there, 359.1 ps with INVx13 in the trunk (two) and at both halvings, 353.7 ps
+# with at most 8 loads a tap as well, and 347.3 ps (43.2 ps skew) with a BUFx24 root
+# and INVx13 arm repeaters, which drive the long arms with sharper edges. One branch
+# level under more taps read 357.6 ps at 16 loads a tap (its north-east quadrant drove
+# too many taps).
 export CORE_CLOCK_LEAF_SIZE     = 32
 export CORE_CLOCK_LEAF_DIAMETER = 80
 export CORE_CLOCK_BRANCH_SIZES  = 8 8
@@ -117,7 +120,8 @@ export CORE_CLOCK_TAP_LEVELS    = 4
 export CORE_CLOCK_TAP_FANOUT    = 8
 export CORE_CLOCK_SPLITS_PER_STAGE = 2
 export CORE_CLOCK_TRUNK_MASTER  = INVx13_ASAP7_75t_SL
-export CORE_CLOCK_SPLIT_MASTER  = INVx13_ASAP7_75t_SL
+export CORE_CLOCK_SPLIT_MASTER  = BUFx24_ASAP7_75t_SL INVx13_ASAP7_75t_SL
+export CORE_CLOCK_ARM_MASTER    = INVx13_ASAP7_75t_SL
 export CORE_CLOCK_NDR_WIDTH     = M5 0.12 M6 0.16 M7 0.16
 export CORE_CLOCK_NDR_SPACING   = M5 0.048 M6 0.064 M7 0.064
 export HOLD_SLACK_MARGIN = 10

@@ -13,13 +13,15 @@ set branch_sizes $::env(CORE_CLOCK_BRANCH_SIZES)
 set trunk_spacing $::env(CORE_CLOCK_TRUNK_SPACING)
 set leaf_master BUFx12f_ASAP7_75t_SL
 set branch_master BUFx16f_ASAP7_75t_SL
-# Trunk repeaters and split drivers may be inverters, which take about half a
-# buffer's delay (INVx13 12 ps against BUFx24 25 ps at SS for a 12 fF load). The trunk
-# then has an even number of them, and the splits' buffered levels must be even in
-# number: the polarity walk at the end stops the flow on any register clocked inverted.
+# Trunk repeaters, split drivers and arm repeaters may be inverters, which take about
+# half a buffer's delay (INVx13 12 ps against BUFx24 25 ps at SS for a 12 fF load) but
+# drive a long load more slowly. The trunk then has an even number of them; the split
+# cells are given per buffered halving from the root (the last one repeats), and the
+# inverters on every way down must come to an even number: the polarity walk at the
+# end stops the flow on any register clocked inverted.
 set trunk_master $::env(CORE_CLOCK_TRUNK_MASTER)
 set split_master $::env(CORE_CLOCK_SPLIT_MASTER)
-set arm_master BUFx24_ASAP7_75t_SL
+set arm_master $::env(CORE_CLOCK_ARM_MASTER)
 
 # Current core tree
 # Walk the core clock from its pin through the tree builder's cells (clkbuf,
@@ -334,7 +336,9 @@ proc core_clock_build {tree depth} {
     }
     lassign [core_clock_centre $points] x y
     set name core_clk_h_${depth}_[incr ::core_clock(splits)]
-    lassign [core_clock_driver $name $::core_clock(split_master) $x $y] inst net
+    set masters $::core_clock(split_master)
+    set master [lindex $masters [expr {min($depth / $::core_clock(splits_per_stage), [llength $masters] - 1)}]]
+    lassign [core_clock_driver $name $master $x $y] inst net
     foreach load $loads {
         core_clock_arm $net $x $y $load
     }
@@ -427,7 +431,7 @@ while {[llength $pending]} {
     }
 }
 if {$inverted > 0} {
-    utl::error FLW 958 "Clock tree: $inverted of $reached core clock pins see an odd number of inverters (trunk $trunk_master, splits $split_master)."
+    utl::error FLW 958 "Clock tree: $inverted of $reached core clock pins see an odd number of inverters (trunk $trunk_master, splits $split_master, arms $arm_master)."
 }
 utl::info FLW 959 "Clock tree: $reached core clock pins, each behind an even number of inverters."
 
