@@ -1497,32 +1497,46 @@ of at most 32 registers and 80 um across (width plus height), and leaves into
 first-level branches of eight. The box around the first-level branches is then
 halved across its longer side four times, the same number of times everywhere,
 which gives up to 16 tap regions. Each tap sits at the centre of its region's
-second-level branches, so every tap is at the same depth. Above the taps, every
-second halving gets a ``BUFx24`` placed halfway between its children, so that
-both arms have the same length, and arms longer than 80 um get repeaters. A
-straight trunk with repeaters at most 60 um apart joins the east pin to the
-root.
+second-level branches, so every tap is at the same depth; a region with more
+than eight of them gets several taps side by side at its centre, each driving
+a group of at most eight. Above the taps, every second halving gets a driver
+placed halfway between its children, so that both arms have the same length,
+and arms longer than 80 um get repeaters. A straight trunk with repeaters at
+most 90 um apart joins the east pin to the root.
 
-.. list-table:: Core clock tree as built, run m3b (tree step)
+The trunk, the arm repeaters and the quadrant drivers are ``INVx13``, and the
+root a ``BUFx24``. An inverter takes about half a buffer's delay at a light
+load (12 ps against 25 ps at SS for 12 fF), and the root, which drives the four
+long arms, stays a buffer because ``INVx13`` gives them slower edges. Every way
+down the tree passes two trunk inverters, one arm inverter and one quadrant
+driver, so every register sees an even number; the tree step walks the net
+from the pin and stops the flow on any register or gate behind an odd number
+(two trials stopped so, where an arm from a quadrant driver to a tap took an
+inverting repeater). The ten-stage tree of buffers read 381.7 ps at SS on run
+m3e's placement with M5 clock wires, and the routed database of that run
+386.4 ps; the tree below reads 347.3 ps and 43.2 ps of skew on the same
+placement.
+
+.. list-table:: Core clock tree as built, flow of c91a720 on the placement of run m3e (tree step)
    :header-rows: 1
 
    * - Level
      - Cells
      - Each drives
    * - Trunk, east pin to root
-     - 3 ``BUFx24``
-     - the next trunk buffer or the root
-   * - Root and second split
-     - 1 and 4 ``BUFx24``, with 4 ``BUFx24`` arm repeaters
+     - 2 ``INVx13``
+     - the next trunk inverter or the root
+   * - Root and quadrant drivers
+     - 1 ``BUFx24`` and 4 ``INVx13``, with 4 ``INVx13`` arm repeaters
      - two arms each, the halvings between them being branch points of the net
    * - Taps
-     - 16 ``BUFx16f``
-     - the second-level branches of their region
+     - 18 ``BUFx16f`` (two regions have two taps)
+     - the second-level branches of their group, 1 to 8
    * - Branch level 2
-     - 67 ``BUFx16f``
+     - 75 ``BUFx16f``
      - up to 8 first-level branches or clock gates
    * - Branch level 1
-     - 64 ``BUFx16f`` and the 323 clock gates
+     - 64 ``BUFx16f`` and the 323 clock gates (353 with clones)
      - up to 8 leaves
    * - Leaf
      - 1,118 ``BUFx12f`` (512 ungated, 606 behind gates)
@@ -1541,13 +1555,13 @@ one and eight leaves, and one size would leave the small groups early and the
 large ones late. Each gate therefore gets the cell whose delay to its leaves
 comes nearest to the median of the ungated first-level buffers (33.8 ps at SS
 in run m3b, worst gate 42.1 ps), from the RVT, LVT and SLVT ``ICGx1`` up to the
-SLVT ``ICGx8DC``. The twelve nets above the taps (trunk, splits and arms) carry
+SLVT ``ICGx8DC``. The eleven nets above the taps (trunk, splits and arms) carry
 the longest runs and take a wide rule on M5 to M7 (0.12 um on M5, 0.16 um on M6
 and M7, with 0.048 um and 0.064 um spacing), the widths the layers' tables allow
 above the minimum. The one test clock mux input on ``core_clk`` gets a
 ``BUFx4f`` of its own at the pin. Leaf size and diameter, branch sizes, trunk
-and arm spacing, tap levels and the wide rule are set in the flow
-configuration.
+and arm spacing, tap levels and loads per tap, the trunk, split and arm cells
+and the wide rule are set in the flow configuration.
 
 The macro clock pins are taken off the net before the tree is built, and each
 then gets a copy of the leaf buffer of its nearest register, driven from the
@@ -1585,7 +1599,10 @@ its loads comes nearest its delay before the split (73 and then 17 gates, 56
 and 16 of them resized, within 6.2 ps, on the tree of run m3d). On that tree's
 global route the core clock's estimate at SS fell from 511.7 ps and 99.1 ps of
 skew to 487.1 ps and 74.5 ps, and no clock pin stayed over 35 ps (851 before).
-This flow has not yet been routed and signed off.
+Run m3e routed this flow: on its ECO's database the core clock read 386.4 ps
+and 60.9 ps of skew at SS, so the skew cap is met and the insertion cap is
+missed by the depth of the ten-stage tree, which the inverters above address.
+The sign-off's clock slew at TT read 45.3 ps there, with no pin over 60 ps.
 
 The tree builder balances the 16 gated trace banks among themselves but not
 against the four ungated trace registers (the two valid stages and the reset

@@ -36,7 +36,8 @@ of 141 windows), LVS and the static IR drop (0.96%) pass, and the record
 matches `runs/signoff.csv` (written by a `--record` run on the same database
 just before).
 
-Open, each with its cause in `signoff/pending`:
+Open in release 1.0 (the first two are met in run m3e below, and their
+pending rows are removed; the third stands in `signoff/pending`):
 
 - hold in shift mode at FF, -2.1 ps on one endpoint (a lane-to-core crossing
   into `u_lane[1].u_path.u_drain.word_empty[0]`, which the functional mode
@@ -52,32 +53,40 @@ Every other class of the sign-off command passes or has nothing to judge
 (frozen, antenna, rebuilt, levels and faults are not applicable), and every own
 check of `make checks` passes but check-clocks at SS.
 
-After the release, commit 59ffe37 changes the flow before detailed routing for
-these three misses: the leaf split runs at 35 ps in two rounds and sizes the
-clock gates above split nets back to their delay, and the shift-mode list
-pairs each pin with its startpoints so that crossings get a hold cell after
-global routing. On run m3d's tree its global route read setup +30.2 ps, hold
-+23.2 ps (SS) and +10.0 ps (FF), one shift-mode hold cell (at
-`word_empty[0]`), no clock pin over 35 ps in the placement estimate and the
-core clock's estimated skew at SS down from 99.1 ps to 74.5 ps. It has not
-yet been routed and signed off.
+After the release, commit 59ffe37 changed the flow before detailed routing
+for these three misses (clock gates above split leaf nets sized back to their
+delay, a hold cell on shift-mode crossings after global routing). Run m3e
+routed it and ran `make signoff` (runs/m3e.rst). The sign-off command failed
+only on the pending rows of slack and clocks, because nothing failed under
+them anymore: hold in shift mode at FF reads +2.0 ps, and clock slew at TT
+45.3 ps with no pin over 60 ps. Both rows are removed (commit 86a3358), and
+`signoff run --only slack,clocks` on that database with them removed passed
+both classes; with the full run, every class passes or has nothing to judge
+there. That is not yet one `make signoff` with SIGNOFF PASS. Setup at SS
+reads +7.5 ps there. Every own check passes but check-clocks at SS: the core
+clock's skew is now within its cap (60.9 ps), its insertion 386.4 ps is not.
 
-Each open item stands in `signoff/pending` with its cause. Figures below name
-their run and commit. The CI of commit c43a8e9 on a clean clone with an empty
-HOME passed: 6 passed and 0 failed in 1,375 s, beside the detailed route of the
-flow of 59ffe37 (earlier: 98c6f4e, 1,375 s beside own checks; 77cd1f7,
-1,395 s beside a sign-off run). Later commits change only this line of the
-README and add the partial record of run m3e (runs/m3e.rst: the flow of
-59ffe37 routed clean after eight iterations, and its ECO's table; its
-sign-off not yet read).
+Commits 4fdfa04, 0965af7 and c91a720 rebuild the core clock tree for that
+last miss: two inverters in the trunk, a buffer at the root, inverting arm
+repeaters and quadrant drivers, and at most eight loads per tap. On run m3e's
+placement, at the tree step with M5 clock wires, the core clock at SS reads
+347.3 ps and 43.2 ps of skew against 381.7 ps for the tree of m3e (whose
+routed figure was 386.4 ps). Run m3f (`make signoff` in a fresh clone of
+c91a720, stages up to placement carried from m3e) was running at the end of
+this session and has no result yet; the one open item stays in
+`signoff/pending` until a routed run shows it met.
+
+Figures below name their run and commit. The CI of commit c43a8e9 on a clean
+clone with an empty HOME passed: 6 passed and 0 failed in 1,375 s; this
+session's CI is not yet run (no flow stage that CI runs has changed since).
 
 ## Targets against results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | met: +23.7 ps at SS (+221.7 ps at TT, +281.5 ps at FF) after the ECO's 35 swaps (the routed database before them: -1.2 ps on 2 endpoints on the flow's extraction); m3c: -31.0 ps on 82 | release 1.0 on c0f298d, sign-off; `m3c` on b0daa04 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | met: +23.7 ps at SS (+221.7 ps at TT, +281.5 ps at FF) after the ECO's 35 swaps (the routed database before them: -1.2 ps on 2 endpoints on the flow's extraction); m3e: +7.5 ps after 24 swaps; m3c: -31.0 ps on 82 | release 1.0 on c0f298d, sign-off; `m3e` on 59ffe37; `m3c` on b0daa04 |
 | Lane and trace clocks, setup at SS | 2.5597 ns, 2.0 ns | met: setup passes for every clock at every corner, the worst path of the block being the core clock's +23.7 ps (at the tree step of m2a, lane paths took at most 941 ps of 2,560 and trace paths 406 of 2,000) | release 1.0 on c0f298d, sign-off; `m2a` |
-| Hold at SS and FF | no violation | func met at every corner (+2.1 ps at FF, +15.0 ps at SS, +10.4 ps at TT); shift at FF -2.1 ps on 1 endpoint (a lane-to-core crossing that func times only for its maximum delay), open; m3d: -4.0 ps shift; m3c: -8.8 ps func and -16.4 ps shift at FF | release 1.0 on c0f298d, sign-off |
+| Hold at SS and FF | no violation | met in both modes at every corner in m3e (+2.0 ps at FF, +19.3 ps at SS, +9.3 ps at TT; the shift-mode crossing into `word_empty[0]` got its hold cell); release 1.0: func met (+2.1 ps at FF), shift -2.1 ps on 1 endpoint; m3c: -8.8 ps func and -16.4 ps shift at FF | `m3e` on 59ffe37, sign-off; release 1.0 on c0f298d |
 | Stream-symbol throughput | at most 264 core cycles | 264 | release 1.0 on c0f298d, sign-off (bench, goal) |
 | Symbol with every stream analysed | under 4,300 core cycles | 3,168 (12 streams) | release 1.0 on c0f298d, sign-off (bench, goal) |
 | Lane port to core register | 2 lane plus 6 core cycles (11.12 ns at the fastest lane clock) | 10.35 ns worst over 20 clock phases at both lane clock extremes, with the caps for lane insertion, Gray pointer delay and core skew added to the simulated 9.12 ns | release 1.0 on c0f298d, `make check-latency` |
@@ -86,12 +95,12 @@ sign-off not yet read).
 | Starting utilization, outline | 52%, 3:2, die at most 68,000 um2 | 52.13% starting, 54.54% final; core 308.83 x 205.74 um, die 67,809 um2, pinned in the flow configuration | release 1.0 on c0f298d, `make check-utilization`, floorplan check, sign-off goal |
 | SLVT share | at most 25% | 8.8% of cells (13,482 of 153,613) in the ECO's database | release 1.0 on c0f298d, `make check-vt` |
 | Gray pointers | 800 ps, 150 ps spread | at most 123.6 ps and 24.0 ps spread at SS, 61.8 ps and 11.3 ps at FF (routed parasitics, one extraction) | release 1.0 on c0f298d, `make check-gray`, `make handoff` |
-| Clock insertion and skew | 350 ps, 80 ps | routed, at SS: core 440.1 ps and 112.0 ps, open (clock gates sized for one leaf buffer drive two since the leaf split; m3c without it: 392.9 ps and 59.7 ps); trace 316.1 ps and 41.7 ps with the gate pairs (m3c 339.4 ps and 96.7 ps); lanes at most 143.4 ps and 19.3 ps; at FF every clock met (core 299.5 ps, 66.7 ps) | release 1.0 on c0f298d, `make check-clocks` |
+| Clock insertion and skew | 350 ps, 80 ps | routed, at SS in m3e: core 386.4 ps, open, and 60.9 ps (met); trace 319.0 ps and 44.8 ps; lanes at most 142.8 ps and 21.1 ps; at FF every clock met (core 279.8 ps, 49.4 ps). The tree of c91a720 reads 347.3 ps and 43.2 ps at the tree step (M5 clock wires), not yet routed. Release 1.0: core 440.1 ps and 112.0 ps (clock gates sized for one leaf buffer drive two since the leaf split; m3c without it: 392.9 ps and 59.7 ps); trace 316.1 ps and 41.7 ps with the gate pairs (m3c 339.4 ps and 96.7 ps); lanes at most 143.4 ps and 19.3 ps; at FF every clock met (core 299.5 ps, 66.7 ps) | `m3e` on 59ffe37 and release 1.0 on c0f298d, `make check-clocks` |
 | Scan chains | 16, longest about 2,100 flops | 16 stitched, longest 2,075 flops; shift simulation passes through all 16 chains of the final netlist (2,331 shift cycles) | release 1.0 on c0f298d, `make check-scan`, `make check-floorplan` |
 | No control output unknown after reset | four-state simulation | passes | release 1.0 on c0f298d, `make check-reset-x` |
 | Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89 | release 1.0 on c0f298d, sign-off |
 | DRC, LVS, antennas | clean | DRC deck 0 markers (the class's sample of 141 windows; stock-block markers not judged), LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) and the router check (0 violations) pass; antennas not judged (N/A: "the kit has no antenna rules") | release 1.0 on c0f298d, sign-off |
-| Slew, capacitance | Liberty's limits | met at every corner (9 pins at SS in m3d before the ECO's slew swaps; m3c: 134); clock slew at TT 62.0 ps on 3 pins against 60 ps, open (m3c: 80.6 ps on 26) | release 1.0 on c0f298d, sign-off |
+| Slew, capacitance | Liberty's limits | met at every corner; clock slew at TT 45.3 ps, no pin over 60 ps (release 1.0: 62.0 ps on 3 pins; m3c: 80.6 ps on 26) | `m3e` on 59ffe37, sign-off; release 1.0 on c0f298d |
 | Testbench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); survivors 2 and 100 have no port-visible test, 23, 27 and 103 are argued not visible (runs/review_bench_faults.rst) | release 1.0 on c0f298d, sign-off (mutants) |
 | Coverage | 90% lines and branches | 99.66% lines, 98.87% branches | release 1.0 on c0f298d, sign-off (coverage) |
 
