@@ -76,9 +76,10 @@ c91a720, stages up to placement carried from m3e) was running at the end of
 this session and has no result yet; the one open item stays in
 `signoff/pending` until a routed run shows it met.
 
-Figures below name their run and commit. The CI of commit c43a8e9 on a clean
-clone with an empty HOME passed: 6 passed and 0 failed in 1,375 s; this
-session's CI is not yet run (no flow stage that CI runs has changed since).
+Figures below name their run and commit. The CI of commit a79d0fa on a clean
+clone with an empty HOME passed: 6 passed and 0 failed in 1,139 s, beside the
+tree and global route of run m3f (earlier: c43a8e9, 1,375 s). Later commits
+change only this line of the README or add run records.
 
 ## Targets against results
 
