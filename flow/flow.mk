@@ -41,13 +41,18 @@ flow-place: flow-floorplan
 flow-cts: flow-place
 	$(ORFS) cts
 
-# The router runs on jemalloc, which hands memory back after each batch of routing
+# The detailed router runs on jemalloc, which hands memory back after each batch of routing
 # windows. With the system allocator run m2c's router held 43.8 GB after its first
 # iteration, against 3.4 GB on jemalloc for m2d; the peak within a batch (45 GB) is
 # the same with both.
+# Global routing runs on the system allocator: on jemalloc the stage crashed twice
+# (signal 11, then hung in the crash handler) at the same clock gate while sizing the
+# gates above split leaf nets (run m3f), and the same stage on the same database got
+# through that sizing without it.
 ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 flow-route: flow-cts
 	@test -f $(ROUTE_ALLOCATOR) || { echo "flow-route: $(ROUTE_ALLOCATOR) missing (Debian package libjemalloc2)"; exit 1; }
+	$(ORFS) grt
 	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS) route
 
 # Fill, GDS and the final report
