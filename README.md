@@ -71,10 +71,13 @@ last miss: two inverters in the trunk, a buffer at the root, inverting arm
 repeaters and quadrant drivers, and at most eight loads per tap. On run m3e's
 placement, at the tree step with M5 clock wires, the core clock at SS reads
 347.3 ps and 43.2 ps of skew against 381.7 ps for the tree of m3e (whose
-routed figure was 386.4 ps). Run m3f (`make signoff` in a fresh clone of
-c91a720, stages up to placement carried from m3e) was running at the end of
-this session and has no result yet; the one open item stays in
-`signoff/pending` until a routed run shows it met.
+routed figure was 386.4 ps). Run m3f (runs/m3f.rst, partial) builds that
+tree on m3e's placement: its global route has no overflow, setup +30.7 ps,
+hold +24.2 ps (SS) and +6.8 ps (FF) after repair, and the same clock reading
+(347.3 ps, 43.2 ps). Its detailed route was running at the end of this session
+(`make signoff` in a fresh clone of dfa3350, which runs global routing on the
+system allocator after the stage crashed twice on jemalloc); the one open item
+stays in `signoff/pending` until a routed run shows it met.
 
 Figures below name their run and commit. The CI of commit a79d0fa on a clean
 clone with an empty HOME passed: 6 passed and 0 failed in 1,139 s, beside the
