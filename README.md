@@ -79,10 +79,10 @@ hold +24.2 ps (SS) and +6.8 ps (FF) after repair, and the same clock reading
 system allocator after the stage crashed twice on jemalloc); the one open item
 stays in `signoff/pending` until a routed run shows it met.
 
-Figures below name their run and commit. The CI of commit a79d0fa on a clean
-clone with an empty HOME passed: 6 passed and 0 failed in 1,139 s, beside the
-tree and global route of run m3f (earlier: c43a8e9, 1,375 s). Later commits
-change only this line of the README or add run records.
+Figures below name their run and commit. The CI of commit 71cd67d on a clean
+clone with an empty HOME passed: 6 passed and 0 failed in 1,238 s, beside the
+detailed route of run m3f (earlier: a79d0fa, 1,139 s; c43a8e9, 1,375 s). The
+commit after it changes only this line of the README.
 
 ## Targets against results
 
