@@ -98,6 +98,27 @@ were not read further. The clock reading on the global route's database is uncha
 tree step (347.3 ps, 43.2 ps); lane clocks read at most 155.4 ps and the
 trace clock 314.8 ps.
 
+Measurement
+-----------
+
+The clock check (``scripts/clock_report.tcl``) subtracts the port pin's
+arrival from each sink's, to count from the port after the driving cell that
+the constraints put outside the block (``BUFx4``). The timer gives the port
+pin an arrival of 0 and charges the driving cell's delay to the edge from the
+port to its loads, so every figure of the check, m3e's 386.4 ps and the tree
+step's 347.3 ps included, contains that delay: 8.7 ps on m3e's routed tree,
+and 19.1 ps on the new tree at the tree step, whose first trunk inverter loads
+the port with 7.4 fF against the buffer's 2.3 fF (``core_clk_trunk_0/A`` at
+19.1 ps, the port pin at 0, read in a session on the tree step's database).
+The figures are left as the check gives them; the comment and the code
+disagree, and which definition the neighbours budgeted is not settled.
+
+Two more trees after the run started, not part of any commit: with the clock
+gates sized to 28 ps and to 20 ps to their leaves (the flow takes the ungated
+first-level buffers' median, 33.8 ps), the core clock read 346.2 ps and
+45.7 ps, and 346.2 ps and 56.8 ps, at the tree step; the latest registers were
+then ungated ones in the spill banks' and a stream buffer's regions.
+
 Next
 ----
 

@@ -81,8 +81,10 @@ stays in `signoff/pending` until a routed run shows it met.
 
 Figures below name their run and commit. The CI of commit 71cd67d on a clean
 clone with an empty HOME passed: 6 passed and 0 failed in 1,238 s, beside the
-detailed route of run m3f (earlier: a79d0fa, 1,139 s; c43a8e9, 1,375 s). The
-commit after it changes only this line of the README.
+detailed route of run m3f (earlier: a79d0fa, 1,139 s; c43a8e9, 1,375 s).
+Later commits change only documents: this line, the record of run m3f and
+the text of the pending row (the clock check counts the port's driving cell
+into the insertion, against its own comment; runs/m3f.rst).
 
 ## Targets against results
 
