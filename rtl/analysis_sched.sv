@@ -221,7 +221,10 @@ module analysis_sched #(
         end
     end
 
-    assign decide          = !phase && (!busy || count == SLOT_LAST) && (settle == 2'd0);
+    // No slot starts and E does not move while analysis is disabled or E is undefined; the
+    // holder view and the candidate lag both by a cycle or more.
+    assign decide          = !phase && (!busy || count == SLOT_LAST) && (settle == 2'd0)
+                             && cfg_enable && expected_valid;
     assign continue_symbol = (|pending) && candidate_valid_q;
     assign start_normal    = !(|pending) && all_hold_q && reference_ok_q && candidate_valid_q;
     assign start_timeout   = !(|pending) && !all_hold_q && timer_expired && reference_ok_q && candidate_valid_q;
@@ -240,18 +243,26 @@ module analysis_sched #(
             expected_valid <= 1'b0;
             expected_tag   <= '0;
             expected_next  <= 8'd1;
-            run_tag        <= '0;
         end else if (define_e) begin
             expected_valid <= 1'b1;
             expected_tag   <= commit_tag_delayed;
             expected_next  <= commit_tag_delayed + 8'd1;
         end else if (start_symbol) begin
-            run_tag        <= expected_tag;
             expected_tag   <= expected_next;
             expected_next  <= expected_next + 8'd1;
         end else if (decide && give_up) begin
             expected_tag   <= resync ? late_tag_q + 8'd1 : expected_next;
             expected_next  <= resync ? late_tag_q + 8'd2 : expected_next + 8'd1;
+        end
+    end
+
+    // The running symbol's tag gives the slot's read half and its record's tag, so a disable
+    // leaves it to the slot in progress.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            run_tag <= '0;
+        end else if (start_symbol) begin
+            run_tag <= expected_tag;
         end
     end
 
