@@ -2,7 +2,7 @@
 // and only touch the registers once cmd_last has arrived, so a malformed packet changes nothing.
 // The packet then runs through a three-stage access pipeline into config_regs (request, status,
 // read data) and its reply words go into a small queue for result_tx. cmd_ready stays low from
-// the last word of a packet until the whole reply has been queued.
+// the last word of a packet until the whole reply has been queued, and while the decoder is in reset.
 module cmd_decoder (
     input  logic        clk,
     input  logic        rst_n,
@@ -40,6 +40,16 @@ module cmd_decoder (
         FINISH
     } step_t;
 
+    // Port handshake
+    // The port's ready is gated with the synchronised reset, which falls at once when the reset
+    // is asserted, also while the clock is stopped, and rises two edges after the clock returns.
+    // So no word moves while the decoder is in reset, and take below follows the port.
+    logic        ready_q;
+    logic        port_ready;
+
+    assign port_ready = ready_q && rst_n;
+    assign cmd_ready  = port_ready;
+
     // Entry register
     logic        entry_clk;
     logic [63:0] entry_data;
@@ -48,7 +58,7 @@ module cmd_decoder (
 
     clock_gate u_entry_gate (
         .clk_in     (clk),
-        .enable     (cmd_ready),
+        .enable     (ready_q),
         .test_enable(scan_en),
         .clk_out    (entry_clk)
     );
@@ -58,13 +68,13 @@ module cmd_decoder (
         entry_last <= cmd_last;
     end
 
-    // While cmd_ready is high the entry word is consumed every cycle, so the flag only has to
-    // hold while cmd_ready is low. cmd_ready falls one cycle after a packet's last word, and a
+    // While ready_q is high the entry word is consumed every cycle, so the flag only has to
+    // hold while ready_q is low. ready_q falls one cycle after a packet's last word, and a
     // word that arrives in that cycle waits here until the next packet is collected.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 1'b0;
-        end else if (cmd_ready) begin
+        end else if (ready_q) begin
             entry_valid <= cmd_valid;
         end
     end
@@ -78,7 +88,7 @@ module cmd_decoder (
     logic [15:0] base_addr;
     logic [4:0]  data_count;
 
-    assign take = cmd_ready && entry_valid;
+    assign take = port_ready && entry_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -166,19 +176,19 @@ module cmd_decoder (
 
     assign last_index = index + 1'b1 == word_count;
     assign has_credit = credits != '0;
-    assign issue_access = !cmd_ready && step == ACCESS;
-    assign issue_header = !cmd_ready && step == HEADER && has_credit;
-    assign issue_fetch = !cmd_ready && step == FETCH && has_credit;
+    assign issue_access = !ready_q && step == ACCESS;
+    assign issue_header = !ready_q && step == HEADER && has_credit;
+    assign issue_fetch = !ready_q && step == FETCH && has_credit;
     assign pipe_empty = !(reg_write || reg_read || s1_header || s2_check || s2_header || s2_fetch
                           || s3_header || s3_fetch);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            cmd_ready <= 1'b0;
+            ready_q <= 1'b0;
             step <= FINISH;
-        end else if (cmd_ready) begin
+        end else if (ready_q) begin
             if (take && entry_last) begin
-                cmd_ready <= 1'b0;
+                ready_q <= 1'b0;
                 step <= DECIDE;
             end
         end else begin
@@ -209,7 +219,7 @@ module cmd_decoder (
                 end
                 default: begin
                     if (pipe_empty) begin
-                        cmd_ready <= 1'b1;
+                        ready_q <= 1'b1;
                     end
                 end
             endcase

@@ -1,7 +1,8 @@
 // Result stream transmitter. Result records wait in two four-word slots and command replies come
 // from the decoder's own queue. At every packet boundary we pick a waiting reply before a waiting
 // record, then send that packet to its end. The port side is a two-register skid stage, so
-// res_data, res_valid and res_last come from flops and res_ready only steers their loading.
+// res_data, res_valid and res_last come from flops and res_ready only steers their loading; res_valid
+// is also low while the domain is in reset.
 module result_tx (
     input  logic        clk,
     input  logic        rst_n,
@@ -141,12 +142,16 @@ module result_tx (
     end
 
     // Output skid stage
+    // The port's valid is gated with the synchronised reset, which falls at once when the reset
+    // is asserted, also while the clock is stopped, so no word moves while we are in reset.
+    logic        valid_q;
     logic        output_free;
     logic        output_clk;
     logic        skid_clk;
     logic [64:0] skid_word;
 
-    assign output_free = !res_valid || res_ready;
+    assign res_valid   = valid_q && rst_n;
+    assign output_free = !valid_q || res_ready;
 
     clock_gate u_output_gate (
         .clk_in     (clk),
@@ -172,11 +177,11 @@ module result_tx (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            res_valid <= 1'b0;
+            valid_q <= 1'b0;
             res_last <= 1'b0;
             skid_valid <= 1'b0;
         end else if (output_free) begin
-            res_valid <= skid_valid || send;
+            valid_q <= skid_valid || send;
             if (skid_valid || send) begin
                 res_last <= skid_valid ? skid_word[64] : send_word[64];
             end
