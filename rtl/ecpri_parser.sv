@@ -2,7 +2,9 @@
 // words of a frame at their fixed offsets, look up the eAxC ID and pick up the stream's comb
 // configuration, then hand the frame to the section walker, which cuts sections and subcarrier
 // pairs from the payload. The frame check runs beside it, and each eCPRI IQ frame closes with
-// one outcome once both the walk and the check are done.
+// one outcome once both the walk and the check are done. A frame whose last word is word 2 is
+// handed to the walker at its end, without sections; one too short to hold its eAxC ID ahead of
+// its FCS (ahead of its end, when a start of frame cuts it) is ignored.
 module ecpri_parser #(
     parameter int NUM_STREAMS = 16
 ) (
@@ -71,6 +73,14 @@ module ecpri_parser #(
     logic [15:0] timing;
     logic        timing_ok;
     logic [7:0]  tag;
+
+    logic        type_now;
+    logic        message_now;
+    logic        eaxc_ahead;
+    logic        open_word3;
+    logic        short_end;
+    logic        short_open;
+    logic        short_cut;
 
     logic        start;
     logic        start_parse;
@@ -240,12 +250,35 @@ module ecpri_parser #(
                + 8'(timing[11:6] * 8'd14)
                + 8'(timing[5:0]);
 
+    // Where a frame's outcome opens
+    // Normally at word 3. A frame that ends with word 2 opens at that word, and one cut short after
+    // word 2 opens at the cut; both are walked without sections, since their header ends before the
+    // tag. The header check of word 2 is the one that its registers take at the end of the word. The
+    // eAxC ID ends at byte 20 (24 with a VLAN tag), so it lies ahead of the FCS only in a frame of at
+    // least 24 bytes (28), and always in a frame cut after word 2.
+    assign type_now = vlan ? (in_data[63:48] == 16'hAEFE) : type_ok;
+    assign message_now = vlan ? (in_data[39:32] == 8'h00) : message_ok;
+    assign eaxc_ahead = !in_eop || !vlan || (in_empty <= 3'd4);
+    assign open_word3 = is_word3 & type_ok & message_ok & eaxc_ahead;
+    assign short_end = is_word2 & in_eop & type_now & message_now & !vlan & (in_empty == 3'd0);
+    assign short_cut = short_open & abort;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            short_open <= 1'b0;
+        end else if (is_word2) begin
+            short_open <= !in_eop & type_now & message_now;
+        end else if (frame_word || abort) begin
+            short_open <= 1'b0;
+        end
+    end
+
     // Frame start for the walker, with the stream's configuration
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             start <= 1'b0;
         end else begin
-            start <= is_word3 & type_ok & message_ok;
+            start <= open_word3 | short_end | short_cut;
         end
     end
 
@@ -259,6 +292,15 @@ module ecpri_parser #(
             start_width <= cfg_width[5*stream +: 5];
             start_subcarrier <= cfg_start[12*stream +: 12];
             start_stride <= cfg_stride[2*stream +: 2];
+        end else if (short_end || short_cut) begin
+            start_parse <= 1'b0;
+            start_unmatched <= short_end ? !(|hit) : !matched;
+            start_vlan <= vlan;
+            start_tag <= '0;
+            start_stream <= short_end ? hit_stream : stream;
+            start_width <= '0;
+            start_subcarrier <= '0;
+            start_stride <= '0;
         end
     end
 
@@ -276,14 +318,14 @@ module ecpri_parser #(
     );
 
     // Verdict for the walker: the frame check result, or truncated if the frame was cut short
-    assign abort_verdict = frame_open & abort;
+    assign abort_verdict = (frame_open | short_open) & abort;
     assign fcs_verdict = verdict_due & !frame_open & fcs_done;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             verdict_due <= 1'b0;
             frame_open <= 1'b0;
-        end else if (is_word3 && type_ok && message_ok) begin
+        end else if (open_word3 || short_end) begin
             verdict_due <= 1'b1;
             frame_open <= !in_eop;
         end else begin
