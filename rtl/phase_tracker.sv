@@ -152,7 +152,8 @@ module phase_tracker #(
 
     // state read
     // Only the tracked flag is cleared by reset or by disabling a stream; the data behind a clear flag
-    // is never used, because the first result after it starts the stream afresh.
+    // is never used: the first good result after it starts the stream afresh, and an errored one
+    // carries the cleared state.
     logic        read_tracked;
     logic [95:0] read_state;
 
@@ -181,9 +182,10 @@ module phase_tracker #(
     end
 
     // load phase and old state
-    // An errored result skips the update below, so its record repeats the stored state.
-    // A stream without history is loaded with the new phase and delay instead, so its steps come out as
-    // zero and the update below needs no separate first-result path.
+    // An errored result skips the update below, so its record repeats the stored state, and for a
+    // stream without history that is the cleared state. A good result of a stream without history is
+    // loaded with its own phase and delay instead, so its steps come out as zero and the update below
+    // needs no separate first-result path.
     logic        load_clk;
     logic [15:0] last_phase;
 
@@ -228,8 +230,9 @@ module phase_tracker #(
 
     always_ff @(posedge unwrap_clk) begin
         if (cordic_done) begin
-            result_unwrapped <= read_tracked ? read_state[79:48] : {{16{cordic_phase[15]}}, cordic_phase};
-            result_fd        <= read_tracked ? read_state[15:0] : result_delay;
+            result_unwrapped <= read_tracked ? read_state[79:48]
+                              : result_error ? 32'd0 : {{16{cordic_phase[15]}}, cordic_phase};
+            result_fd        <= read_tracked ? read_state[15:0] : result_error ? 16'd0 : result_delay;
         end else begin
             result_unwrapped <= result_unwrapped + {{16{phase_step[15]}}, phase_step};
             result_fd        <= result_fd + delay_share;
@@ -248,7 +251,8 @@ module phase_tracker #(
 
     always_ff @(posedge filter_clk) begin
         if (cordic_done) begin
-            result_filtered <= read_tracked ? read_state[47:16] : {{16{cordic_phase[15]}}, cordic_phase};
+            result_filtered <= read_tracked ? read_state[47:16]
+                             : result_error ? 32'd0 : {{16{cordic_phase[15]}}, cordic_phase};
         end else begin
             result_filtered <= result_filtered + filter_share;
         end
