@@ -368,7 +368,8 @@ A word offered on ``trace_in_data`` with ``trace_in_valid`` comes out on
 ``trace_out_data`` with ``trace_out_valid`` two trace cycles later. The valid
 bits load every cycle. The data stages load only when their valid input is
 1, so ``trace_out_data`` holds the last valid word while ``trace_out_valid``
-is low. There is no back-pressure.
+is low. After a trace reset it is free until a valid word has come out.
+There is no back-pressure.
 
 With 900 ps outside the block on each side, the block has 1,100 ps of the
 2 ns period from the north pins to stage 1 and from stage 2 to the south

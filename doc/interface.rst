@@ -302,7 +302,8 @@ Frame outcome
 -------------
 
 Each frame ends in exactly one of these outcomes, taken from the first rule
-that applies.
+that applies. A frame too short to hold its eAxC ID ahead of its FCS (ahead
+of its end, when an ``rx_sop`` cuts it) is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +532,8 @@ reads its count, saturates at 0xFFFF and is cleared by any write).
      - ``STATUS``
      - RO
      - 0
-     - [7:0] expected tag E (the next symbol to start), [8] E defined, [9]
-       analysis busy
+     - [7:0] expected tag E (the next symbol to start), 0 while E is
+       undefined, [8] E defined, [9] analysis busy
    * - 0x0010 + s
      - ``STREAM_CONFIG[s]``
      - RW
@@ -596,15 +597,16 @@ is rejected: the register keeps its old value and the reply sets status bit
 ``LANE_DROPS`` comes from a Gray-coded counter in the lane domain, which wraps
 at 2^16 and is cleared by that lane's reset and by the core reset. It is read
 through a synchroniser and may lag the lane by a few core cycles. A map entry
-that names a stream at or above NUM_STREAMS matches, and its frames are
-dropped without being counted.
+that names a stream at or above NUM_STREAMS never matches, as if its valid
+bit were 0.
 
 Changing a stream's configuration, its map entries or the reference while
 analysis is enabled is allowed, but the results of the symbols in progress
 are then undefined. Clearing ``CONTROL.enable`` stops acceptance at once,
 lets the slot in progress finish and deliver its result, releases every half
 and makes E undefined. Clearing a stream's ``STREAM_ENABLE`` bit releases its
-halves and clears its tracker. The reference stream must be enabled for any
+halves and clears its tracker. Its slot is dropped if it has not started,
+and a slot in progress finishes. The reference stream must be enabled for any
 slot to run.
 
 Result stream
@@ -690,7 +692,8 @@ only if four words are free, and otherwise it is dropped whole and
 ``RESULTS_DROPPED`` counts. The analysis never stalls. Replies have their own
 path, and while a reply cannot be queued ``cmd_ready`` is low, so
 back-pressure on the result stream stops the command stream but never the
-analysis.
+analysis. How many packets are taken before ``cmd_ready`` falls depends on
+the reply lengths and is free. No reply is dropped.
 
 Trace bus
 =========
@@ -699,7 +702,8 @@ Trace bus
 ``trace_out_data`` and ``trace_out_valid``, two trace cycles later. The valid
 bits load every cycle. The data stages load only when their valid input is 1,
 so ``trace_out_data`` holds the last valid word while ``trace_out_valid`` is
-low. There is no back-pressure.
+low. After a trace reset, ``trace_out_data`` is free until a valid word has
+come out. There is no back-pressure.
 
 Resets
 ======

@@ -337,7 +337,10 @@ of that stream and tag until the spill has been copied back. Any other
 section is an overrun and counted in ``STREAM_OVERRUNS``. In particular a
 COMPLETE half takes no more sections. The first late or overrun section of a
 frame drops the rest of that frame, which is then not committed, and counts
-one event. When
+one event. A frame that no section dropped is judged again when it ends,
+unless its stream is spilling its tag: if its tag is then outside {E, E+1},
+or its half is held by another tag, it is not committed and counts one late
+event or one overrun. When
 analysis is enabled, E is undefined until the first good frame commits, and
 until then every tag is accepted. That frame's tag defines E.
 
@@ -368,8 +371,9 @@ Start, slots and release
 ------------------------
 
 The scheduler starts E when every enabled stream holds it and the symbol
-before it has finished its last slot. If the reference half is ERRORED at
-that point, no slot runs, every enabled stream is counted in
+before it has finished its last slot. If the reference stream does not hold
+E as COMPLETE at that point (its half is ERRORED, or the stream is
+disabled), no slot runs, every enabled stream is counted in
 ``STREAM_MISSED``, every half tagged E is released and E becomes E+1.
 Otherwise E becomes E+1 and the started symbol's streams run in the order in
 which they came to hold it (lower stream index first on a tie), one slot
@@ -386,8 +390,10 @@ each.
 Sections of the symbol two ahead that arrive before their stream's half is
 released wait in the spill memory and are copied in after the release.
 
-A half is released (made FREE) when the slot that read it ends. The
-reference's half is released when slot 1 ends.
+A half is released (made FREE) when the slot that read it ends. While E is
+defined, any other half whose tag lies outside {E, E+1} is released at once,
+unless a slot still reads it. The reference's half is released when slot 1
+ends.
 
 No slot runs without a complete, good reference half, whether the symbol
 starts normally or on the time-out. ``ref_store`` is therefore always written
@@ -421,6 +427,9 @@ When the timer expires before every enabled stream holds E:
   last set, where L is the tag of the most recent late section, and E+1
   otherwise. Every half whose tag lies outside the new window {E, E+1} is
   then released.
+
+A time-out that expires while the symbol before E is being analysed acts
+when its last slot ends.
 
 If the last stream comes to hold E in the cycle in which the timer expires,
 the symbol starts as complete and nothing is counted as missed.
@@ -910,8 +919,9 @@ updates it as follows.
 The differences u - f and delay - fd are computed one bit wider than their
 operands, so the new f and fd always lie between the old value and the
 target. alpha_phase and alpha_delay (0 to 7) come from ``CONTROL``. An
-errored result leaves the state as it is. The record carries the state after
-the update.
+errored result leaves the state as it is. A result whose stream is disabled
+when its record leaves updates a cleared state, which the record carries and
+which is not kept. The record carries the state after the update.
 
 For example, p = 32000 followed by p_new = -32000 gives d = 1536, so u grows
 by 1536 as the phase crosses half a turn. A constant delay and phase give a
