@@ -61,21 +61,31 @@ proc scan_order {units} {
 # Synchroniser pairs
 # A synchroniser's first stage is kept directly ahead of its second stage, so that
 # its output reaches only that stage and no chain ends on it. The second stage is
-# the flop whose D input the first stage drives through the output inverter.
-proc scan_second_stage {inst} {
+# the flop whose D input the first stage drives through the output inverter, and
+# through any buffers or inverters that the timing-driven placement put on that
+# wire (seen on one lane's reset synchroniser at a placement on ten threads).
+proc scan_path_sinks {net depth} {
     set found {}
-    foreach load [[[$inst findITerm QN] getNet] getITerms] {
-        set inverter [$load getInst]
-        if {![$load isInputSignal] || ![string match INV* [[$inverter getMaster] getName]]} {
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [$sink getMTerm] eq "NULL"} {
             continue
         }
-        foreach sink [[[$inverter findITerm Y] getNet] getITerms] {
-            if {[$sink getMTerm] ne "NULL" && [[$sink getMTerm] getName] eq "D"
-                && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-                lappend found [$sink getInst]
+        set cell [$sink getInst]
+        set master [[$cell getMaster] getName]
+        if {[[$sink getMTerm] getName] eq "D" && [string match SDFH* $master]} {
+            lappend found $cell
+        } elseif {$depth > 0 && [regexp {^(INV|BUF|HB)} $master]} {
+            set output [$cell findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend found {*}[scan_path_sinks [$output getNet] [expr {$depth - 1}]]
             }
         }
     }
+    return $found
+}
+
+proc scan_second_stage {inst} {
+    set found [scan_path_sinks [[$inst findITerm QN] getNet] 4]
     if {[llength $found] != 1} {
         utl::error FLW 931 "Scan: synchroniser stage [$inst getName] drives [llength $found] flops."
     }
