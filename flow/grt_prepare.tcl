@@ -1,6 +1,22 @@
 # Before global routing (PRE_GLOBAL_ROUTE_TCL): layer capacity and the clock leaf split
 source [file join $::env(FLOW_SCRIPTS_DIR) global_route_layers.tcl]
 
+# Tree builder's wire rules off
+# On the placement of the fault mends' RTL the global router stopped before its first
+# iteration with GRT-0228 (a horizontal edge's usage at 65,450 against 3,300, an
+# underflow) in a gcell of nine leaf split buffers. With the builder's double-spacing
+# rules (CTS_NDR_*, one for each of 370 nets) taken off it routed with no overflow.
+# The core trunk keeps its own wide rule.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 991 "Clock nets: the tree builder's wire rule taken off $cleared nets."
+
 # Clock leaf nets with far sinks (flow/clock_leaf_split.tcl)
 # Split here, from the placement estimate, so that global routing routes the new
 # nets: edits made with odb after global routing stopped the incremental route on
