@@ -131,11 +131,11 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_lane",
-      "+test=reset_core,reset_trace",
+      "+test=reset_core,reset_trace,reset_ports,short_frames",
       "+test=skew",
       "+test=lane_stop",
-      "+test=restart",
-      "+test=bad_fcs",
+      "+test=restart,disable_in_slot",
+      "+test=bad_fcs,errored_first_record",
       "+test=commands",
       "+test=buffer_full",
       "+test=scan_clock",

@@ -278,6 +278,11 @@ every output drives 5 fF. Minimum input and output delays are 0. The six
 reset ports are bounded at 800 ps from the pin to their reset synchronizers
 in both modes, with no hold check. A reset port only clears synchronizers,
 which release it on their own clock, so it is bounded like a crossing.
+``core_rst_n`` also takes ``cmd_ready`` and ``res_valid`` low at once, through
+its synchronizer's clear and the gates on those two ports. The timer does not
+follow clear-to-output arcs, so that path has no bound. It read 0.56 ns at
+SS on the placed design of run m3g, so a reset asserted less than that
+before a core edge can still let a word move at that edge.
 
 .. list-table:: Functional mode (``func``)
    :header-rows: 1

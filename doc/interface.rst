@@ -739,10 +739,12 @@ and ends two or three edges later, as the lane rows below give.
        is accepted at nominal clocks. If the lane clock was stopped, the
        edges count from its return.
    * - ``core_rst_n``
-     - ``cmd_ready`` and ``res_valid`` are low from the first core edge after
-       assertion, and a word offered at that edge is lost. Registers return
-       to their reset values, so analysis is disabled. Buffers, trackers,
-       counters and the result queue are emptied, and a result packet in
+     - ``cmd_ready`` and ``res_valid`` fall with the assertion, also while the
+       core clock is stopped, and stay low until the domain has left reset,
+       so no word moves on either port (the delay from the pin is in the
+       integration notes, section Port budgets). Registers return to their
+       reset values, so analysis is disabled. Buffers, trackers, counters and
+       the result queue are emptied, and a result packet in
        progress is cut off without ``res_last``. Every lane also drops words
        without counting and its elastic buffer empties (words at the first
        two or three lane edges can still enter a buffer, but are never

@@ -99,6 +99,8 @@ module barbtail_dpa_tb;
   `include "tb/bench_traffic.svh"
   `include "tb/bench_tests.svh"
   `include "tb/bench_review.svh"
+  `include "tb/bench_analysis_faults.svh"
+  `include "tb/bench_port_faults.svh"
 
   // Test selection
   // +test may name several tests separated by commas, which then run one after another in this order.
@@ -162,6 +164,10 @@ module barbtail_dpa_tb;
       "review_timeout_start":   test_review_timeout_start();
       "review_complete_write":  test_review_complete_write();
       "spill_full_bank":        test_spill_full_bank();
+      "disable_in_slot":        test_disable_in_slot();
+      "errored_first_record":   test_errored_first_record();
+      "reset_ports":            test_reset_ports();
+      "short_frames":           test_short_frames();
       default:                  check(1'b0, $sformatf("unknown test name %s", name));
     endcase
     $display("bench: test %s %s, %0d failed checks", name, failure_count == failures_before ? "passed" : "FAILED",

@@ -1,0 +1,78 @@
+Four faults seen at the ports, and their tests
+==============================================
+
+Four faults of the frozen RTL were shown at the block's ports with legal
+input. Each was mended at its cause (commits 2c59d5c, 5706238, c75f289 and
+1a0a897), and each has a test in the top-level testbench that was run on the
+RTL before the mend and after it.
+
+=============================  ===========================================  ==========================
+Test                           Fault                                        Mend
+=============================  ===========================================  ==========================
+``disable_in_slot``            a disable during a slot cleared the          ``analysis_sched``: the
+                               running symbol's tag, so the slot read the   tag changes only at a
+                               other half and reported tag 0; a symbol      start, and no decision is
+                               could start one cycle after the disable      taken while disabled or
+                                                                            with E undefined
+``reset_ports``                ``cmd_ready`` and ``res_valid`` were         ``cmd_decoder``,
+                               cleared only at the next core edge, and      ``result_tx``: both port
+                               never with the clock stopped, so a word      signals gated with the
+                               moved as the reset began                     synchronised reset
+``short_frames``               a frame whose last word is word 2 got no     ``ecpri_parser``: such a
+                               outcome                                      frame opens at its end or
+                                                                            at the cut
+``errored_first_record``       an errored first record carried tracker      ``phase_tracker``: the
+                               values made from its own result              cleared state is loaded
+=============================  ===========================================  ==========================
+
+The tests come from the specification: the disable and tracker tests judge
+every record against the reference model's vectors, the port test samples
+both port signals 1 ps after the assertion and before every core edge until
+the domain has left reset (clock running and stopped, an idle decoder, a
+17-word WRITE, a reply being sent), and the frame test reads all 16 lane
+counters after each frame.
+
+Before the mend
+---------------
+
+``tests/cases/bench_faults/run.sh NAME`` applies the patch ``NAME.patch``,
+which restores the RTL before the mend, to a scratch copy and runs that one
+test. Each failed::
+
+    disable_in_slot on test disable_in_slot: BENCH FAIL 49 of 302 checks failed in test disable_in_slot, first disable_in_slot at 3.392 us: record stream 3 tag 69: bin 127 frac 118, model bin 128 frac -46
+    reset_ports on test reset_ports: BENCH FAIL 5 of 32 checks failed in test reset_ports, first reset_ports at 0.089 us: READ offered to the idle decoder: cmd_ready and res_valid low in all 7 samples while the core domain is in reset (2 with cmd_ready high, 0 with res_valid high, 1 words moved, first at idle decoder, 1 ps after the assertion: cmd_valid 1 cmd_ready 1 res_valid 0 res_ready 1)
+    short_frames on test short_frames: BENCH FAIL 6 of 42 checks failed in test short_frames, first short_frames at 0.787 us: VLAN, four words ending with eop and 5 empty bytes, ignored: lane 0 FCS errors +1, format errors +0, unmatched +0 (expected +0 +0 +0), other lane counters unchanged
+    errored_first_record on test errored_first_record: BENCH FAIL 4 of 379 checks failed in test errored_first_record, first errored_first_record at 9.488 us: record stream 1 tag 253: errored record repeats the tracker (u -2782 f -2782 fd 2688, expected 0 0 0)
+
+On the old RTL the disable test also saw records with tag 0 at three disable
+points before the start and one inside slot 1, and wrong data at cycles 4 and
+201 of slot 2. The port test failed in all five of its cases. The frame test
+saw no counter move for the two three-word frames cut by a start of frame,
+the 20-byte header with a good FCS, the unmapped frame and the bad-FCS frame,
+and an FCS error counted for a VLAN frame too short to hold its eAxC ID ahead
+of the FCS.
+
+After the mend each test passes (``signoff run --only bench`` with the
+test's run alone), as do the unit testbenches (``make unit``) and the other
+bench runs.
+
+Known limits of the tests
+-------------------------
+
+- ``disable_in_slot`` finds the start of slot 1 from the ports, by moving the
+  disable one cycle at a time, so on a faulty design the points move with it.
+  It covers slots 1 and 2, not slot 3 or later, and the first seven cycles of
+  a slot only at three streams. It does not re-enable after the disable.
+- ``errored_first_record`` checks the tracker fields of the errored record,
+  not the analysis values it carries, for which the model has no vectors.
+- ``reset_ports`` does not cover a reply cut by a reset that starts and ends
+  while the clock is stopped: the bench's result monitor drops a partial
+  packet only when it sees the reset low at a sample.
+- ``short_frames`` tries only one empty byte for the ignored three-word frame.
+- The twelve bench runs took 55 to 70 s together before these tests, above
+  the 40 s that the sign-off command asks for; the four add about 6 s.
+- The reference model's frame parser (``model/barbtail_model.py``) does not
+  handle a frame too short to hold its eAxC ID (it fails on the short read)
+  and judges a format error ahead of a bad FCS, against the rule order of the
+  interface specification. Its generated vectors hold no such frame, so the
+  tests above judge the lane counters from the specification directly.
