@@ -1,0 +1,73 @@
+Fault mends through layout (run m3g, partial)
+=============================================
+
+Run m3g takes the four RTL mends of commits 2c59d5c to 1a0a897 (a disable
+during a slot, the command and result ports in reset, three-word frames, an
+errored first record) through the whole flow, from synthesis, on the flow of
+commit c91a720 (the core clock tree of run m3f) with three changes that the
+run itself needed. It runs ``make signoff CORES=8 FLOW_CORES=10`` in a fresh
+clone, the flow stages on ten threads.
+
+This record is partial: it was written while the detailed route was running.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 143,387 cells (143,260 for release 1.0), so the mends cost
+127 cells. The cells and the outline stay within the planned size and the
+pinned die.
+
+The first global placement stopped in the scan stitching::
+
+    [ERROR FLW-0931] Scan: synchroniser stage u_lane\[1\].u_path.u_lane_logic_reset.stage1_q$_DFF_P_ drives 0 flops.
+
+The timing-driven placement had put a buffer on the wire from that first stage
+to its second, and the stitching looked for the second stage only through the
+first stage's output inverter. Commit f811efb follows buffers and inverters up
+to four deep and still requires exactly one second stage. Placement then went
+through, with 16 chains of at most 2,080 flops.
+
+The command and result ports' new gate takes the synchronised core reset.
+On the placed database at SS with ideal clocks, the port path from the
+synchroniser's output flop reads 336.5 ps against 380 ps required (+43.5 ps,
+``res_valid``, through two reset-tree buffers, the gate and the output
+buffer). The path from the ``core_rst_n`` pin through the synchroniser's clear
+to the port is not timed, since the timer does not follow clear-to-output
+arcs; with them enabled it read 562.8 ps. The integration notes give that
+figure (section Port budgets).
+
+Global route
+------------
+
+The first global route stopped before its first iteration::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (480, 236) usage=65450 limit=3300
+
+The edge lies at (274, 135) um, in a gcell that holds nine leaf split buffers.
+A usage of 65,450 is an underflow of a 16-bit count. The tree builder had
+given 370 clock nets one double-spacing rule each (``CTS_NDR_*``). The same
+stage on the same database, in two experiment folders, routed with no
+overflow with those rules taken off (2 min 20 s, 1,612,619 um of wire) and
+with every rule taken off. Commit 395786f takes the tree builder's rules off
+before global routing and keeps the core trunk's wide rule.
+
+The global route then had no overflow, and the repairs gave:
+
+=========================  ===========  =========  ==========  =========
+After global routing       setup SS     hold SS    setup FF    hold FF
+=========================  ===========  =========  ==========  =========
+before repair              -41.7 ps     +10.0 ps   +227.7 ps   -10.8 ps
+after repair               +27.3 ps     +24.3 ps   +227.6 ps   +8.9 ps
+=========================  ===========  =========  ==========  =========
+
+with 27 slew pins repaired, and 2 shift-mode hold cells from 21,606 listed
+pairs (m3f: setup +30.7 ps, FF hold +6.8 ps, 16 hold cells).
+
+Detailed route
+--------------
+
+The first detailed route was killed by the kernel for memory at 70% of its
+first iteration (17 min 19 s, 47.2 GB resident, with a testbench compile of
+about 3 GB beside it on the 47 GB machine). Runs m3d to m3f peaked at 48.8 to
+48.9 GB on eight threads. A 32 GB swap file was added to the machine (not part
+of the project) and the stage was started again.

@@ -22,6 +22,26 @@ freeze is declared with the RTL of commit 473db51 (the spill memory of design
 review rows 20 to 22). Later RTL changes need a reason from a report, a review
 or a failing test.
 
+**Since release 1.0, four RTL faults seen at the ports are mended, and the
+RTL of the release is no longer the current design.** Commits 2c59d5c to
+1a0a897 mend a disable during a slot (the slot reported the other half's
+data, or tag 0), the command and result ports in reset (a word could move as
+the reset began, or with the clock stopped), frames whose last word is word 2
+(never counted) and an errored first record (it carried tracker values made
+from its own result). Each has a top-level test that failed on the RTL before
+its mend and passes after it (`disable_in_slot`, `reset_ports`,
+`short_frames`, `errored_first_record`; runs/fault_mends.rst). The mended RTL
+is being taken through the whole flow as run m3g (runs/m3g.rst, partial):
+synthesis gives 143,387 cells, the global route has no overflow with setup
++27.3 ps and hold +8.9 ps at FF after repair, and the detailed route was
+running when this was written, so nothing of the mended design is signed off
+yet and the figures below are those of release 1.0 and run m3e, on the RTL
+before the mends. The run needed two flow changes: the scan stitching follows
+a synchroniser through buffers (f811efb), and global routing takes the tree
+builder's per-net wire rules off the clock nets first, after GRT-0228
+(395786f). The release's flow scripts and ECO stage are the current ones; no
+script of an earlier ECO is left outside the build.
+
 Release 1.0 is run m3d's routed database (the flow of commit df7d5a6,
 runs/m3d.rst) with the ECO stage of commit c3da1a3, which swapped 35 cells
 between threshold-voltage flavours and kept every wire. On commit c0f298d,
@@ -107,8 +127,8 @@ into the insertion, against its own comment; runs/m3f.rst).
 | Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89 | release 1.0 on c0f298d, sign-off |
 | DRC, LVS, antennas | clean | DRC deck 0 markers (the class's sample of 141 windows; stock-block markers not judged), LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) and the router check (0 violations) pass; antennas not judged (N/A: "the kit has no antenna rules") | release 1.0 on c0f298d, sign-off |
 | Slew, capacitance | Liberty's limits | met at every corner; clock slew at TT 45.3 ps, no pin over 60 ps (release 1.0: 62.0 ps on 3 pins; m3c: 80.6 ps on 26) | `m3e` on 59ffe37, sign-off; release 1.0 on c0f298d |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); survivors 2 and 100 have no port-visible test, 23, 27 and 103 are argued not visible (runs/review_bench_faults.rst) | release 1.0 on c0f298d, sign-off (mutants) |
-| Coverage | 90% lines and branches | 99.66% lines, 98.87% branches | release 1.0 on c0f298d, sign-off (coverage) |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) with the mended RTL and its four tests; survivors 3 (numbered 2 before the mends; the same fault, `read_now` in the second spill bank) and 100 have no port-visible test, 23, 27 and 103 are argued not visible (runs/review_bench_faults.rst); release 1.0: the same counts | `signoff run --only lock,design,bench,mutants,coverage` on the mended RTL (the commit that adds the four tests); release 1.0 on c0f298d |
+| Coverage | 90% lines and branches | 99.66% lines, 98.89% branches with the mended RTL (release 1.0: 99.66%, 98.87%) | the same run; release 1.0 on c0f298d |
 
 Open items stand in `signoff/pending` with their figures.
 
