@@ -8,7 +8,12 @@ commit c91a720 (the core clock tree of run m3f) with three changes that the
 run itself needed. It runs ``make signoff CORES=8 FLOW_CORES=10`` in a fresh
 clone, the flow stages on ten threads.
 
-This record is partial: it was written while the detailed route was running.
+This record is partial: it was written while the sign-off run was running.
+
+.. image:: m3g_routed.png
+
+The routed block, cells coloured by unit (``scripts/layout_picture.py`` on the
+flow's routed database).
 
 Synthesis and placement
 -----------------------
@@ -70,4 +75,45 @@ The first detailed route was killed by the kernel for memory at 70% of its
 first iteration (17 min 19 s, 47.2 GB resident, with a testbench compile of
 about 3 GB beside it on the 47 GB machine). Runs m3d to m3f peaked at 48.8 to
 48.9 GB on eight threads. A 32 GB swap file was added to the machine (not part
-of the project) and the stage was started again.
+of the project) and the stage was started again. It routed clean after six
+iterations in 1 h 5 min (the stage 1 h 9 min), with a peak of 47.6 GB in the
+router (48.7 GB for the stage, about 3 GB of it in swap), against 2 h 47 min
+on eight threads for m3f::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:37:21, elapsed time = 01:05:08, memory = 3692.84 (MB), peak = 47600.41 (MB)
+
+ECO
+---
+
+The ECO stage read the routed database with the flow's extraction and swapped
+18 cells between threshold-voltage flavours, keeping every wire::
+
+    ECO before: setup_slow -1.2, setup_endpoints_slow 1, ... hold_fast -5.9, hold_endpoints_fast 2, ...
+    ECO: shift-mode pin u_front.u_ref_store.u_store.u_macro/raddr_in[6] (0.3 ps), 1 of 1 cells of its path made slower
+    ECO: 18 cells swapped in place (11 for setup, 5 for hold, 1 for shift-mode hold, 1 for slew, a cell may count twice)
+    ECO repair: setup_slow 16.1, setup_endpoints_slow 0, hold_slow 22.4, ... hold_fast 4.2, hold_endpoints_fast 0, ...
+
+Clock insertion
+---------------
+
+``make check-clocks CHECK_VARIANT=base`` on the routed database (the ECO
+swaps no clock cell) passes for every clock at both corners:
+
+==========  ==================  ==================  ================
+Clock       SS insertion, skew  FF insertion, skew  m3f at SS
+==========  ==================  ==================  ================
+core_clk    344.6 ps, 59.0 ps   249.6 ps, 37.1 ps   370.4 ps, 66.1 ps
+trace_clk   327.8 ps, 46.8 ps   196.6 ps, 24.5 ps   309.5 ps
+lanes       at most 179.8 ps,   at most 109.4 ps,   at most 142.7 ps
+            37.7 ps             26.9 ps
+==========  ==================  ==================  ================
+
+The core tree is m3f's (the flow of c91a720), on a new placement and without
+the tree builder's wire rules on its lower nets. Its latest registers are now
+``u_peak.g_table[27]`` (344.6 ps) and its earliest 285.6 ps. Why it reads
+25.8 ps less than m3f's routed tree was not analysed, so the margin of 5.4 ps
+under the cap is that of this placement, not a property of the tree. The
+lane and trace clocks, whose trees the tree builder makes, read 18 to 37 ps
+more than in m3f, which fits the loss of their double spacing, but that too
+was not checked path by path.

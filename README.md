@@ -32,11 +32,15 @@ from its own result). Each has a top-level test that failed on the RTL before
 its mend and passes after it (`disable_in_slot`, `reset_ports`,
 `short_frames`, `errored_first_record`; runs/fault_mends.rst). The mended RTL
 is being taken through the whole flow as run m3g (runs/m3g.rst, partial):
-synthesis gives 143,387 cells, the global route has no overflow with setup
-+27.3 ps and hold +8.9 ps at FF after repair, and the detailed route was
+synthesis gives 143,387 cells, the global route has no overflow, the detailed
+route is clean after six iterations (1 h 5 min on ten threads, peak 47.6 GB),
+and the ECO stage swapped 18 cells (setup +16.1 ps at SS and hold +4.2 ps at
+FF on the flow's extraction). On its routed database `make check-clocks`
+passes every clock at both corners, the core clock at SS with 344.6 ps of
+insertion and 59.0 ps of skew. The sign-off run on the ECO's database was
 running when this was written, so nothing of the mended design is signed off
-yet and the figures below are those of release 1.0 and run m3e, on the RTL
-before the mends. The run needed two flow changes: the scan stitching follows
+yet, and the figures in the table below are those of release 1.0 and run m3e,
+on the RTL before the mends, unless they name m3g. The run needed two flow changes: the scan stitching follows
 a synchroniser through buffers (f811efb), and global routing takes the tree
 builder's per-net wire rules off the clock nets first, after GRT-0228
 (395786f). The release's flow scripts and ECO stage are the current ones; no
@@ -94,17 +98,17 @@ placement, at the tree step with M5 clock wires, the core clock at SS reads
 routed figure was 386.4 ps). Run m3f (runs/m3f.rst, partial) builds that
 tree on m3e's placement: its global route has no overflow, setup +30.7 ps,
 hold +24.2 ps (SS) and +6.8 ps (FF) after repair, and the same clock reading
-(347.3 ps, 43.2 ps). Its detailed route was running at the end of this session
-(`make signoff` in a fresh clone of dfa3350, which runs global routing on the
-system allocator after the stage crashed twice on jemalloc); the one open item
-stays in `signoff/pending` until a routed run shows it met.
+(347.3 ps, 43.2 ps). Its detailed route finished clean, and its routed core
+clock read 370.4 ps at SS before the ECO (runs/m3f.rst); its sign-off run was
+cut by the end of that session and not repeated, since run m3g replaces it.
+The clock row stays in `signoff/pending` until a sign-off run of m3g has
+finished with the own checks on the ECO's database.
 
-Figures below name their run and commit. The CI of commit 71cd67d on a clean
-clone with an empty HOME passed: 6 passed and 0 failed in 1,238 s, beside the
-detailed route of run m3f (earlier: a79d0fa, 1,139 s; c43a8e9, 1,375 s).
-Later commits change only documents: this line, the record of run m3f and
-the text of the pending row (the clock check counts the port's driving cell
-into the insertion, against its own comment; runs/m3f.rst).
+Figures below name their run and commit. The CI of commit e4323ff on a clean
+clone with an empty HOME passed: 6 passed and 0 failed in 1,844 s, beside
+run m3g's ECO and sign-off on the same machine (earlier: 71cd67d, 1,238 s;
+a79d0fa, 1,139 s). Later commits change only documents: this line, the
+README status and the record of run m3g.
 
 ## Targets against results
 
@@ -121,7 +125,7 @@ into the insertion, against its own comment; runs/m3f.rst).
 | Starting utilization, outline | 52%, 3:2, die at most 68,000 um2 | 52.13% starting, 54.54% final; core 308.83 x 205.74 um, die 67,809 um2, pinned in the flow configuration | release 1.0 on c0f298d, `make check-utilization`, floorplan check, sign-off goal |
 | SLVT share | at most 25% | 8.8% of cells (13,482 of 153,613) in the ECO's database | release 1.0 on c0f298d, `make check-vt` |
 | Gray pointers | 800 ps, 150 ps spread | at most 123.6 ps and 24.0 ps spread at SS, 61.8 ps and 11.3 ps at FF (routed parasitics, one extraction) | release 1.0 on c0f298d, `make check-gray`, `make handoff` |
-| Clock insertion and skew | 350 ps, 80 ps | routed, at SS in m3e: core 386.4 ps, open, and 60.9 ps (met); trace 319.0 ps and 44.8 ps; lanes at most 142.8 ps and 21.1 ps; at FF every clock met (core 279.8 ps, 49.4 ps). The tree of c91a720 reads 347.3 ps and 43.2 ps at the tree step (M5 clock wires), not yet routed. Release 1.0: core 440.1 ps and 112.0 ps (clock gates sized for one leaf buffer drive two since the leaf split; m3c without it: 392.9 ps and 59.7 ps); trace 316.1 ps and 41.7 ps with the gate pairs (m3c 339.4 ps and 96.7 ps); lanes at most 143.4 ps and 19.3 ps; at FF every clock met (core 299.5 ps, 66.7 ps) | `m3e` on 59ffe37 and release 1.0 on c0f298d, `make check-clocks` |
+| Clock insertion and skew | 350 ps, 80 ps | routed, mended RTL (m3g, before its ECO, which swaps no clock cell): every clock met at SS and FF, core 344.6 ps and 59.0 ps at SS (249.6 ps, 37.1 ps at FF), trace 327.8 ps and 46.8 ps, lanes at most 179.8 ps and 37.7 ps; routed, at SS in m3e: core 386.4 ps, open, and 60.9 ps (met); trace 319.0 ps and 44.8 ps; lanes at most 142.8 ps and 21.1 ps; at FF every clock met (core 279.8 ps, 49.4 ps). The tree of c91a720 reads 347.3 ps and 43.2 ps at the tree step (M5 clock wires), not yet routed. Release 1.0: core 440.1 ps and 112.0 ps (clock gates sized for one leaf buffer drive two since the leaf split; m3c without it: 392.9 ps and 59.7 ps); trace 316.1 ps and 41.7 ps with the gate pairs (m3c 339.4 ps and 96.7 ps); lanes at most 143.4 ps and 19.3 ps; at FF every clock met (core 299.5 ps, 66.7 ps) | `m3g` on 395786f, `m3e` on 59ffe37 and release 1.0 on c0f298d, `make check-clocks` |
 | Scan chains | 16, longest about 2,100 flops | 16 stitched, longest 2,075 flops; shift simulation passes through all 16 chains of the final netlist (2,331 shift cycles) | release 1.0 on c0f298d, `make check-scan`, `make check-floorplan` |
 | No control output unknown after reset | four-state simulation | passes | release 1.0 on c0f298d, `make check-reset-x` |
 | Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89 | release 1.0 on c0f298d, sign-off |
