@@ -117,3 +117,28 @@ under the cap is that of this placement, not a property of the tree. The
 lane and trace clocks, whose trees the tree builder makes, read 18 to 37 ps
 more than in m3f, which fits the loss of their double spacing, but that too
 was not checked path by path.
+
+Sign-off
+--------
+
+``signoff run`` on the ECO's database (part of ``make signoff``), as far as
+it had come when this record was written, 75 minutes in:
+
+- passed: lock, size, placement, structure, design, grid, equiv, crossings,
+  lvs, coverage, bench, macros, power, electrical, parasitics, slack (48 of
+  48 items, both modes at SS and FF), corners, rtl, ir, drc, gatesim,
+  mutants, exceptions, constrained and sdc;
+- not applicable: frozen, rebuilt, antenna;
+- failed: clocks, 38 of 40 items::
+
+      fail slew/func/TT: 61.456 ps (at most 60), u_cmd.u_reply_queue.g_entry[0].entry_word[26]$_DFF_P_/CLK; 9 of 25554 pins over
+      fail slew/shift/TT: 61.456 ps (at most 60), u_cmd.u_reply_queue.g_entry[0].entry_word[26]$_DFF_P_/CLK; 9 of 25554 pins over
+
+- still running: routing, levels, goals, faults, record, then the own checks
+  (``make checks CHECK_VARIANT=eco``).
+
+The clock slew miss is of the kind that release 1.0 had (62.0 ps on 3 pins).
+The leaf split before global routing judges the SS slew of the placement
+estimate at 35 ps, and the ECO's slew round judges Liberty's limits at SS, so
+neither sees the 60 ps cap at TT. It stands in ``signoff/pending``; its cause
+on this leaf net (the command reply queue's first entry) was not read.

@@ -37,10 +37,18 @@ route is clean after six iterations (1 h 5 min on ten threads, peak 47.6 GB),
 and the ECO stage swapped 18 cells (setup +16.1 ps at SS and hold +4.2 ps at
 FF on the flow's extraction). On its routed database `make check-clocks`
 passes every clock at both corners, the core clock at SS with 344.6 ps of
-insertion and 59.0 ps of skew. The sign-off run on the ECO's database was
-running when this was written, so nothing of the mended design is signed off
-yet, and the figures in the table below are those of release 1.0 and run m3e,
-on the RTL before the mends, unless they name m3g. The run needed two flow changes: the scan stitching follows
+insertion and 59.0 ps of skew. Its sign-off run on the ECO's database
+(`make signoff` in a fresh clone of 395786f, as far as it
+had come when this was written) passed lock, size, placement, structure,
+design, grid, equiv, crossings, LVS, coverage, bench, macros, power,
+electrical, parasitics, slack (every item, both modes, SS and FF), corners,
+rtl, IR, DRC, gatesim, mutants, exceptions, constrained and sdc, and failed
+clocks on one item: clock slew at TT, 61.5 ps against 60 ps on 9 of 25,554
+clock pins (now a row in `signoff/pending`). The last classes and the own
+checks on the ECO's database were still running, so the mended design is not
+signed off, and the figures in the table below are those of release 1.0 and
+run m3e, on the RTL before the mends, unless they name m3g.
+The run needed two flow changes: the scan stitching follows
 a synchroniser through buffers (f811efb), and global routing takes the tree
 builder's per-net wire rules off the clock nets first, after GRT-0228
 (395786f). The release's flow scripts and ECO stage are the current ones; no
@@ -107,8 +115,9 @@ finished with the own checks on the ECO's database.
 Figures below name their run and commit. The CI of commit e4323ff on a clean
 clone with an empty HOME passed: 6 passed and 0 failed in 1,844 s, beside
 run m3g's ECO and sign-off on the same machine (earlier: 71cd67d, 1,238 s;
-a79d0fa, 1,139 s). Later commits change only documents: this line, the
-README status and the record of run m3g.
+a79d0fa, 1,139 s). Later commits change only documents and
+`signoff/pending`: this line, the README status, the record of run m3g and
+the pending rows.
 
 ## Targets against results
 
