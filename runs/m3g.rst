@@ -1,5 +1,5 @@
-Fault mends through layout (run m3g, partial)
-=============================================
+Fault mends through layout (run m3g)
+====================================
 
 Run m3g takes the four RTL mends of commits 2c59d5c to 1a0a897 (a disable
 during a slot, the command and result ports in reset, three-word frames, an
@@ -8,7 +8,6 @@ commit c91a720 (the core clock tree of run m3f) with three changes that the
 run itself needed. It runs ``make signoff CORES=8 FLOW_CORES=10`` in a fresh
 clone, the flow stages on ten threads.
 
-This record is partial: it was written while the sign-off run was running.
 
 .. image:: m3g_routed.png
 
@@ -121,24 +120,38 @@ was not checked path by path.
 Sign-off
 --------
 
-``signoff run`` on the ECO's database (part of ``make signoff``), as far as
-it had come when this record was written, 75 minutes in:
+``signoff run`` on the ECO's database (part of ``make signoff``, 1 h 30 min)::
 
-- passed: lock, size, placement, structure, design, grid, equiv, crossings,
-  lvs, coverage, bench, macros, power, electrical, parasitics, slack (48 of
-  48 items, both modes at SS and FF), corners, rtl, ir, drc, gatesim,
-  mutants, exceptions, constrained and sdc;
-- not applicable: frozen, rebuilt, antenna;
-- failed: clocks, 38 of 40 items::
+    SIGNOFF FAIL barbtail_dpa (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
-      fail slew/func/TT: 61.456 ps (at most 60), u_cmd.u_reply_queue.g_entry[0].entry_word[26]$_DFF_P_/CLK; 9 of 25554 pins over
-      fail slew/shift/TT: 61.456 ps (at most 60), u_cmd.u_reply_queue.g_entry[0].entry_word[26]$_DFF_P_/CLK; 9 of 25554 pins over
+Slack passes 48 of 48 items (both modes, SS and FF, 5% OCV, extracted
+parasitics), and lock, size, placement, structure, design, grid, equiv,
+crossings, lvs, coverage, bench, macros, power, electrical, parasitics,
+corners, rtl, ir, drc, gatesim, mutants, exceptions, constrained, sdc,
+routing, goals and record pass. Clocks fails 2 of its 40 items::
 
-- still running: routing, levels, goals, faults, record, then the own checks
-  (``make checks CHECK_VARIANT=eco``).
+    fail slew/func/TT: 61.456 ps (at most 60), u_cmd.u_reply_queue.g_entry[0].entry_word[26]$_DFF_P_/CLK; 9 of 25554 pins over
+    fail slew/shift/TT: 61.456 ps (at most 60), u_cmd.u_reply_queue.g_entry[0].entry_word[26]$_DFF_P_/CLK; 9 of 25554 pins over
 
-The clock slew miss is of the kind that release 1.0 had (62.0 ps on 3 pins).
-The leaf split before global routing judges the SS slew of the placement
-estimate at 35 ps, and the ECO's slew round judges Liberty's limits at SS, so
-neither sees the 60 ps cap at TT. It stands in ``signoff/pending``; its cause
-on this leaf net (the command reply queue's first entry) was not read.
+The pin's leaf net (``core_clk_gate_67_leaf_1_net``) is a ``BUFx12f``
+driving 30 registers over about 8 x 20 um, without a wire rule. The leaf
+split before global routing judges the SS slew of the placement estimate at
+35 ps, and the ECO's slew round Liberty's limits at SS, so neither sees the
+60 ps cap at TT. Run m3e read 45.3 ps at TT with the tree builder's
+double-spacing rules still on; this run took them off before global routing
+(395786f), so the extra coupling is the likely cause, as is the higher lane
+and trace insertion, but that was not checked. The miss stands in
+``signoff/pending``.
+
+Own checks
+----------
+
+``make checks CHECK_VARIANT=eco`` on the ECO's database passes every check:
+reset-x, Gray pointers (SS worst 237.9 ps and widest spread 133.4 ps, on lane
+3's write pointer, against 800 ps and 150 ps; FF 106.2 ps and 53.0 ps),
+utilization (52.12% starting, 54.53% final, 153,375 cells), SLVT share
+(8.7%), clocks (the figures above), the scan shift simulation (16 chains,
+2,336 shift cycles, longest 2,080 flops), lane latency (10.35 ns of
+11.12 ns) and the floorplan check. The clock insertion row is therefore
+removed from ``signoff/pending``. The Gray spread on lane 3 (133.4 ps) is
+wider than release 1.0's 24.0 ps; it was not analysed.

@@ -9,11 +9,12 @@ capture engine's 512-bit trace bus passes through the block in two pipeline
 stages. The block is one flat level, `barbtail_dpa`, in ASAP7 at 1.0 GHz, with
 12 streams (`NUM_STREAMS`), 22 SRAM macros, six clock domains and scan.
 
-![Routed layout, release 1.0](runs/m3d_routed.png)
+![Routed layout, run m3g](runs/m3g_routed.png)
 
-The picture is the routed block of release 1.0 (cells coloured by unit; run
-`m3d`'s routed database, whose ECO only swapped cells between flavours of the
-same shape, so the picture drawn from the release database is the same file):
+The picture is the routed block of the mended design (cells coloured by unit,
+grey where synthesis left a cell without its unit's name; run `m3g`'s routed
+database, whose ECO only swapped cells between flavours of the same shape;
+release 1.0 is `runs/m3d_routed.png`):
 the trace bus crosses north to south in the middle third on M4 to M7, and the
 macro columns stand at the west and east edges.
 
@@ -31,23 +32,24 @@ the reset began, or with the clock stopped), frames whose last word is word 2
 from its own result). Each has a top-level test that failed on the RTL before
 its mend and passes after it (`disable_in_slot`, `reset_ports`,
 `short_frames`, `errored_first_record`; runs/fault_mends.rst). The mended RTL
-is being taken through the whole flow as run m3g (runs/m3g.rst, partial):
+was taken through the whole flow as run m3g (runs/m3g.rst):
 synthesis gives 143,387 cells, the global route has no overflow, the detailed
 route is clean after six iterations (1 h 5 min on ten threads, peak 47.6 GB),
 and the ECO stage swapped 18 cells (setup +16.1 ps at SS and hold +4.2 ps at
 FF on the flow's extraction). On its routed database `make check-clocks`
 passes every clock at both corners, the core clock at SS with 344.6 ps of
-insertion and 59.0 ps of skew. Its sign-off run on the ECO's database
-(`make signoff` in a fresh clone of 395786f, as far as it
-had come when this was written) passed lock, size, placement, structure,
-design, grid, equiv, crossings, LVS, coverage, bench, macros, power,
-electrical, parasitics, slack (every item, both modes, SS and FF), corners,
-rtl, IR, DRC, gatesim, mutants, exceptions, constrained and sdc, and failed
-clocks on one item: clock slew at TT, 61.5 ps against 60 ps on 9 of 25,554
-clock pins (now a row in `signoff/pending`). The last classes and the own
-checks on the ECO's database were still running, so the mended design is not
-signed off, and the figures in the table below are those of release 1.0 and
-run m3e, on the RTL before the mends, unless they name m3g.
+insertion and 59.0 ps of skew. `make signoff` in a fresh clone of 395786f
+then gave **SIGNOFF FAIL** with 28 classes passed and one failed: clocks, on
+clock slew at TT, 61.5 ps against 60 ps on 9 of 25,554 clock pins (a row in
+`signoff/pending`; the likely cause is the tree builder's wire rules taken
+off in 395786f, not yet checked). Slack passes every item in both modes at SS and FF, and
+LVS, DRC, routing, IR, gatesim, mutants, coverage and the record pass too.
+Every own check of `make checks CHECK_VARIANT=eco` passes on its ECO's
+database, core clock insertion included (344.6 ps and 59.0 ps at SS), so the
+insertion row is removed from `signoff/pending`. The mended design is not
+signed off on that one clock slew item. Figures in the table below are those
+of release 1.0 and run m3e, on the RTL before the mends, unless they name
+m3g.
 The run needed two flow changes: the scan stitching follows
 a synchroniser through buffers (f811efb), and global routing takes the tree
 builder's per-net wire rules off the clock nets first, after GRT-0228
@@ -116,8 +118,8 @@ Figures below name their run and commit. The CI of commit e4323ff on a clean
 clone with an empty HOME passed: 6 passed and 0 failed in 1,844 s, beside
 run m3g's ECO and sign-off on the same machine (earlier: 71cd67d, 1,238 s;
 a79d0fa, 1,139 s). Later commits change only documents and
-`signoff/pending`: this line, the README status, the record of run m3g and
-the pending rows.
+`signoff/pending`: this line, the README status and picture, the record of
+run m3g and the pending rows.
 
 ## Targets against results
 
@@ -139,7 +141,7 @@ the pending rows.
 | No control output unknown after reset | four-state simulation | passes | release 1.0 on c0f298d, `make check-reset-x` |
 | Static IR drop | 2% per rail | 0.96% on the worst rail (6.7 mV), grid of 8ef0c89 | release 1.0 on c0f298d, sign-off |
 | DRC, LVS, antennas | clean | DRC deck 0 markers (the class's sample of 141 windows; stock-block markers not judged), LVS (metal and vias traced to the cells' pins; the kit has no LVS deck) and the router check (0 violations) pass; antennas not judged (N/A: "the kit has no antenna rules") | release 1.0 on c0f298d, sign-off |
-| Slew, capacitance | Liberty's limits | met at every corner; clock slew at TT 45.3 ps, no pin over 60 ps (release 1.0: 62.0 ps on 3 pins; m3c: 80.6 ps on 26) | `m3e` on 59ffe37, sign-off; release 1.0 on c0f298d |
+| Slew, capacitance | Liberty's limits | mended RTL (m3g): Liberty's limits met, clock slew at TT 61.5 ps on 9 of 25,554 pins against 60 ps, open; m3e: met at every corner, clock slew at TT 45.3 ps, no pin over 60 ps (release 1.0: 62.0 ps on 3 pins; m3c: 80.6 ps on 26) | `m3g` on 395786f and `m3e` on 59ffe37, sign-off; release 1.0 on c0f298d |
 | Testbench mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) with the mended RTL and its four tests; survivors 3 (numbered 2 before the mends; the same fault, `read_now` in the second spill bank) and 100 have no port-visible test, 23, 27 and 103 are argued not visible (runs/review_bench_faults.rst); release 1.0: the same counts | `signoff run --only lock,design,bench,mutants,coverage` on the mended RTL (the commit that adds the four tests); release 1.0 on c0f298d |
 | Coverage | 90% lines and branches | 99.66% lines, 98.89% branches with the mended RTL (release 1.0: 99.66%, 98.87%) | the same run; release 1.0 on c0f298d |
 
