@@ -51,6 +51,7 @@ module analysis_front #(
     logic         expected_valid;
     logic [7:0]   run_tag;
     logic [N-1:0] keep;
+    logic [N-1:0] release_read;
     logic [N-1:0] stream_active;
     logic         rd_x_valid;
     logic [3:0]   rd_x_stream;
@@ -147,6 +148,7 @@ module analysis_front #(
             .expected_valid(expected_valid),
             .run_tag       (run_tag),
             .keep          (keep[s]),
+            .release_read  (release_read[s]),
             .wr_valid      (wr_valid),
             .wr_stream     (wr_stream),
             .wr_addr       (wr_addr),
@@ -197,6 +199,7 @@ module analysis_front #(
         .expected_valid   (expected_valid),
         .run_tag          (run_tag),
         .keep             (keep),
+        .release_read     (release_read),
         .stream_active    (stream_active),
         .stat_busy        (stat_busy),
         .ev_missed        (ev_missed),

@@ -27,6 +27,7 @@ module analysis_sched #(
     output logic                      expected_valid,
     output logic [7:0]                run_tag,
     output logic [NUM_STREAMS-1:0]    keep,
+    output logic [NUM_STREAMS-1:0]    release_read,
     output logic [NUM_STREAMS-1:0]    stream_active,
     output logic                      stat_busy,
     output logic [NUM_STREAMS-1:0]    ev_missed,
@@ -267,28 +268,54 @@ module analysis_sched #(
     end
 
     // Pending slots and kept halves
+    // A disable drops the pending slots at once, but the halves that the slot in progress reads
+    // stay kept until its last cycle, when they are released.
+    logic [N-1:0] reads;
+    logic [N-1:0] done;
+    logic         slot_end;
+
+    always_comb begin
+        for (int s = 0; s < N; s++) begin
+            done[s]  = busy && ((slot_stream == 4'(s)) || (first_slot && reference == 4'(s)));
+            reads[s] = busy && (((slot_stream == 4'(s)) && !x_from_store) || (first_slot && reference == 4'(s)));
+        end
+        slot_end = busy && (count == SLOT_LAST);
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n || !cfg_enable) begin
             pending <= '0;
-            keep    <= '0;
         end else if (decide) begin
             logic [N-1:0] chosen;
-            logic [N-1:0] done;
-            chosen = '0;
-            done   = '0;
             for (int s = 0; s < N; s++) begin
                 chosen[s] = (candidate_q == 4'(s));
-                done[s]   = busy && ((slot_stream == 4'(s)) || (first_slot && reference == 4'(s)));
             end
             if (start_symbol) begin
                 pending <= start_set_q & ~chosen;
-                keep    <= start_set_q;
             end else begin
                 pending <= (continue_symbol ? (pending & ~chosen) : pending) & stream_active;
-                keep    <= keep & ~done;
             end
         end else begin
             pending <= pending & stream_active;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            keep <= '0;
+        end else if (decide && start_symbol) begin
+            keep <= start_set_q;
+        end else begin
+            keep <= keep & (stream_active | reads) & ~(slot_end ? done : '0);
+        end
+    end
+
+    // Halves read by the slot in progress, released in its last cycle
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_read <= '0;
+        end else begin
+            release_read <= (busy && count == SLOT_LAST - 9'd1) ? reads : '0;
         end
     end
 

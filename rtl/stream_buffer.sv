@@ -2,8 +2,9 @@
 // Writes come from the router's lane issue registers on odd cycles and reads from the
 // scheduler on even cycles, so the macro never sees both at once. The controller keeps
 // state, tag, count and largest exponent per half, applies the router's frame commits
-// and frees any half whose tag is neither E nor E+1 unless the scheduler keeps it for a slot.
-// A COMPLETE half takes no more writes.
+// and frees any half whose tag is neither E nor E+1, and every half of a disabled stream, unless
+// the scheduler keeps it for a slot. A kept half is freed when the slot that reads it ends. A
+// COMPLETE half takes no more writes.
 module stream_buffer #(
     parameter int INDEX = 0
 ) (
@@ -17,6 +18,7 @@ module stream_buffer #(
     input  logic         expected_valid,
     input  logic [7:0]   run_tag,
     input  logic         keep,
+    input  logic         release_read,
 
     input  logic [3:0]   wr_valid,
     input  logic [15:0]  wr_stream,
@@ -157,21 +159,24 @@ module stream_buffer #(
     end
 
     // Half state
+    logic [1:0] held;
     logic [1:0] stale;
+    logic [1:0] released;
     logic [1:0] becomes_holder;
 
     always_comb begin
         for (int half = 0; half < 2; half++) begin
-            stale[half] = expected_valid && (state[half] != FREE)
-                       && (tag[half] != expected_tag) && (tag[half] != expected_next)
-                       && !(keep && (tag[half] == run_tag));
+            held[half]     = keep && (tag[half] == run_tag);
+            stale[half]    = expected_valid && (state[half] != FREE)
+                          && (tag[half] != expected_tag) && (tag[half] != expected_next) && !held[half];
+            released[half] = release_read && (tag[half] == run_tag);
             becomes_holder[half] = commit_apply[half] && !state[half][1] && (!commit_ok || commit_sum[half][8]);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int half = 0; half < 2; half++) begin
-            if (!rst_n || !active || stale[half]) begin
+            if (!rst_n || (!active && !held[half]) || stale[half] || released[half]) begin
                 state[half]   <= FREE;
                 tag[half]     <= '0;
                 count[half]   <= '0;

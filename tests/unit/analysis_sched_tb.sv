@@ -38,6 +38,7 @@ module analysis_sched_tb;
     logic                 expected_valid;
     logic [7:0]           run_tag;
     logic [N-1:0]         keep;
+    logic [N-1:0]         release_read;
     logic [N-1:0]         stream_active;
     logic                 stat_busy;
     logic [N-1:0]         ev_missed;
@@ -92,9 +93,12 @@ module analysis_sched_tb;
         logic release_half [N][2];
         for (int s = 0; s < N; s++) begin
             for (int h = 0; h < 2; h++) begin
-                release_half[s][h] = !rst_n || !stream_active[s]
+                logic held;
+                held = keep[s] && tag[s][h] == run_tag;
+                release_half[s][h] = !rst_n || (!stream_active[s] && !held)
+                    || (release_read[s] && tag[s][h] == run_tag)
                     || (expected_valid && state[s][h] != FREE && tag[s][h] != expected_tag
-                        && tag[s][h] != expected_next && !(keep[s] && tag[s][h] == run_tag));
+                        && tag[s][h] != expected_next && !held);
             end
         end
         #0.05;

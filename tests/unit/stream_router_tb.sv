@@ -121,6 +121,7 @@ module stream_router_tb;
             .expected_valid(expected_valid),
             .run_tag       (run_tag),
             .keep          (keep[s]),
+            .release_read  (1'b0),
             .wr_valid      (wr_valid),
             .wr_stream     (wr_stream),
             .wr_addr       (wr_addr),
