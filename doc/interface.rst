@@ -604,10 +604,14 @@ Changing a stream's configuration, its map entries or the reference while
 analysis is enabled is allowed, but the results of the symbols in progress
 are then undefined. Clearing ``CONTROL.enable`` stops acceptance at once,
 lets the slot in progress finish and deliver its result, releases every half
-and makes E undefined. Clearing a stream's ``STREAM_ENABLE`` bit releases its
-halves and clears its tracker. Its slot is dropped if it has not started,
-and a slot in progress finishes. The reference stream must be enabled for any
-slot to run.
+except those that the slot in progress reads, which are released when it
+ends, and makes E undefined. Clearing a stream's ``STREAM_ENABLE`` bit releases
+its halves and clears its tracker. Its slot is dropped if it has not started,
+and a slot in progress finishes, keeping the halves that it reads until it
+ends. Either bit may be set again while that slot runs, and sections that
+arrive meanwhile for a half that it still holds are spilled or counted as
+overruns as for any half not yet released (plan, section Acceptance). The
+reference stream must be enabled for any slot to run.
 
 Result stream
 =============
