@@ -1,5 +1,5 @@
-Four faults seen at the ports, and their tests
-==============================================
+Faults seen at the ports, and their tests
+========================================
 
 Four faults of the frozen RTL were shown at the block's ports with legal
 input. Each was mended at its cause (commits 2c59d5c, 5706238, c75f289 and
@@ -76,3 +76,55 @@ Known limits of the tests
   and judges a format error ahead of a bad FCS, against the rule order of the
   interface specification. Its generated vectors hold no such frame, so the
   tests above judge the lane counters from the specification directly.
+
+A re-enable during a slot
+-------------------------
+
+A fifth fault was shown later, on the RTL of commit 9720036. Clearing
+``CONTROL.enable``, or the ``STREAM_ENABLE`` bit of the stream in slot 1,
+freed the half that the slot was still reading (and the reference's half):
+the disable cleared every keep bit, and the stream buffer freed every half
+of an inactive stream. When the bit was set again while the slot ran, the
+next frames of that half (tag T+2) were written into it, and the slot's
+record came out good with a mix of both symbols. Commit 1f79eec keeps the
+halves that the slot in progress reads through the disable and releases
+them in its last cycle (``analysis_sched`` and ``stream_buffer``).
+
+The test ``reenable_in_slot`` was written from the specification by a
+different author than the mend. In four runs it lets one stream take slot 1
+of tag T, finds the slot's start from ``STATUS``, sends the two WRITEs inside
+slot 1 and then the frames of T+2 for the held half, last frame first:
+
+===========================  ========  =============  ================================
+Bit cleared and set again    Streams   Slot 1         WRITEs taken, cycles after start
+===========================  ========  =============  ================================
+``CONTROL.enable``           12        stream 11      101 and 129
+``CONTROL.enable``           3         stream 5       71 and 81
+``STREAM_ENABLE``            12        stream 7       84 and 103
+``STREAM_ENABLE``            3         stream 7       110 and 120
+===========================  ========  =============  ================================
+
+It requires the slot's record once, good and equal to the reference model's
+analysis of T, and the stream's next record good with tracker fields that
+continue from it. With the patch ``reenable_in_slot.patch`` (the RTL of
+9720036) all four runs fail on that record and on nothing else::
+
+    reenable_in_slot on test reenable_in_slot: BENCH FAIL 24 of 1029 checks failed in test reenable_in_slot, first reenable_in_slot at 3.897 us: record stream 11 tag 149: bin 6 frac 4, model bin 6 frac 8
+
+On the mended RTL the test passes (3.9 s alone), and its group
+``restart,disable_in_slot,reenable_in_slot`` passes in 12.5 s against 8.1 s
+without it. The unit testbenches of ``analysis_sched``, ``analysis_front``
+and ``stream_router`` pass.
+
+Known limits of this test:
+
+- The build has 12 streams, so the runs at 16 streams and the slot of stream
+  14 of the fault report could not be run. The STREAM_ENABLE runs use stream
+  7.
+- The slot's start is known only to within one ``STATUS`` read (about 12
+  cycles), so the true offsets are up to 12 cycles larger than listed.
+- The two WRITEs cannot come closer than 10 cycles, since the decoder takes
+  the next command only once the reply is queued.
+- The records of T+2 are not required, since the specification allows their
+  sections to be spilled or counted as overruns. The overrun and spill
+  counters are not read.

@@ -165,6 +165,7 @@ module barbtail_dpa_tb;
       "review_complete_write":  test_review_complete_write();
       "spill_full_bank":        test_spill_full_bank();
       "disable_in_slot":        test_disable_in_slot();
+      "reenable_in_slot":       test_reenable_in_slot();
       "errored_first_record":   test_errored_first_record();
       "reset_ports":            test_reset_ports();
       "short_frames":           test_short_frames();
