@@ -12,8 +12,10 @@ the outline is pinned at a die of 316.925 x 213.960 um (67,809 um2) with a
 core of 308.83 x 205.74 um. The interface specification says what the ports
 do, and the plan says how the block works inside.
 
-This is release 1.0 (commit c0f298d), and the block is not signed off: the
-README lists what is open. Figures name the run that produced them. Most come
+This is release 1.0 (commit c0f298d), which is not signed off. The current
+design (the RTL of commit 1f79eec, run m3h) gives SIGNOFF PASS, but no
+release or hand-off views have been made from it yet. Figures name the run
+that produced them. Most come
 from the release run: run m3d's routed database (the flow of commit df7d5a6)
 with the ECO stage of commit c3da1a3, which swapped 35 cells between
 threshold-voltage flavours and kept every wire, signed off with ``make signoff``
@@ -639,7 +641,7 @@ included, has a flop of its own.
 Known limitations
 =================
 
-The block is not signed off. The release run (``make signoff
+Release 1.0 is not signed off. The release run (``make signoff
 SIGNOFF_FLAGS=--release`` on commit c0f298d) gave SIGNOFF FAIL with 27 classes
 passed: under the release bars its two open items, in slack and clocks, fail.
 Setup passes in both modes at every corner (+23.7 ps at SS), hold passes in
@@ -655,8 +657,8 @@ following items are open.
   60 ps.
 * The core clock reaches 440.1 ps of insertion and 112.0 ps of skew at SS,
   against 350 ps and 80 ps (see Clocks).
-* The flow after the release (commit 59ffe37) changes the steps before
-  detailed routing for these three items; it has not been routed or signed off.
+* The current RTL and flow meet all three items in run m3h, which gives
+  SIGNOFF PASS (README, Status); its views have not been handed off.
 * Macro timing rests on typical-only models and is an estimate.
 * DRC was judged on 141 of the die's 704 windows, with the markers that stock
   blocks also show left unjudged.
