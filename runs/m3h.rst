@@ -151,3 +151,12 @@ hold path at FF is a scan path into the reply queue
 note says that paths through the SRAM models are estimates, since their
 timing views are typical only. The bench note says that the runs take 86 s
 against the 40 s that the command asks for.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 0c598bc with an empty HOME, after the
+sign-off run, passed: 6 passed and 0 failed in 2,850 s (unit testbenches, the
+ECO swap check, lock, design, bench, mutants and coverage, and beside them
+placement, ``signoff run --early`` and the floorplan check). The bench runs
+took 94 s there.

@@ -124,13 +124,10 @@ cut by the end of that session and not repeated, since run m3g replaces it.
 The routed tree meets the insertion cap in runs m3g (344.6 ps at SS) and m3h
 (346.4 ps), so that row is no longer in `signoff/pending`.
 
-Figures below name their run and commit. The CI of commit e4323ff on a clean
-clone with an empty HOME passed: 6 passed and 0 failed in 1,844 s (earlier:
-71cd67d, 1,238 s; a79d0fa, 1,139 s). For the commits since (the mend, its
-test and documents), `make unit` passes, run m3h's sign-off ran lock,
-design, bench, mutants and coverage on c15c913, and `signoff run --early` and
-the floorplan check pass on m3h's placed databases; a clean-clone CI of them
-is recorded in runs/m3h.rst.
+Figures below name their run and commit. The CI of commit 0c598bc on a clean
+clone with an empty HOME passed: 6 passed and 0 failed in 2,850 s, with the
+machine otherwise idle (earlier: e4323ff, 1,844 s; 71cd67d, 1,238 s). Later
+commits change only documents: the integration notes' status and this line.
 
 ## Targets against results
 
