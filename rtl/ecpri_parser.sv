@@ -4,7 +4,9 @@
 // pairs from the payload. The frame check runs beside it, and each eCPRI IQ frame closes with
 // one outcome once both the walk and the check are done. A frame whose last word is word 2 is
 // handed to the walker at its end, without sections; one too short to hold its eAxC ID ahead of
-// its FCS (ahead of its end, when a start of frame cuts it) is ignored.
+// its FCS (ahead of its end, when a start of frame cuts it) is ignored. A frame that ends inside
+// its symbol tag, so that FCS bytes stand in the tag's place, has a header that is not good up
+// to the tag.
 module ecpri_parser #(
     parameter int NUM_STREAMS = 16
 ) (
@@ -55,6 +57,7 @@ module ecpri_parser #(
     logic        is_word1;
     logic        is_word2;
     logic        is_word3;
+    logic        is_word4;
 
     logic        vlan;
     logic        type_ok;
@@ -81,6 +84,7 @@ module ecpri_parser #(
     logic        short_end;
     logic        short_open;
     logic        short_cut;
+    logic        tag_cut;
 
     logic        start;
     logic        start_parse;
@@ -102,6 +106,7 @@ module ecpri_parser #(
     logic        verdict_fcs_good;
     logic        verdict_truncated;
     logic        verdict_cut;
+    logic        verdict_tag_cut;
 
     logic [4:0]  frame_width;
     logic [1:0]  frame_stride;
@@ -153,11 +158,11 @@ module ecpri_parser #(
         in_empty <= word_empty;
     end
 
-    // Word index within the frame, saturating at 4. Words outside frames are counted too, but
+    // Word index within the frame, saturating at 5. Words outside frames are counted too, but
     // only frame words use it, and a start of frame always restarts it.
     always_ff @(posedge clk) begin
         if (word_valid) begin
-            word_count <= word_sop ? 3'd1 : (word_count == 3'd4) ? 3'd4 : word_count + 3'd1;
+            word_count <= word_sop ? 3'd1 : (word_count == 3'd5) ? 3'd5 : word_count + 3'd1;
             word_index <= word_sop ? 3'd0 : word_count;
         end
     end
@@ -169,6 +174,7 @@ module ecpri_parser #(
     assign is_word1 = frame_word && word_index == 3'd1;
     assign is_word2 = frame_word && word_index == 3'd2;
     assign is_word3 = frame_word && word_index == 3'd3;
+    assign is_word4 = frame_word && word_index == 3'd4;
 
     assign in_frame_next = frame_word ? !in_eop : in_frame & lane_up_q;
 
@@ -304,6 +310,27 @@ module ecpri_parser #(
         end
     end
 
+    // Symbol tag ahead of the FCS
+    // The tag ends at byte 26 (30 with a VLAN tag), so it lies ahead of the FCS only in a frame of
+    // at least 30 bytes (34): one that ends in word 3 with at most 2 empty bytes, or later (with a
+    // VLAN tag, in word 4 with at most 6 empty bytes, or later). A shorter frame ends inside its
+    // tag or ahead of it, and its outcome is that of a header not good up to the tag. A frame cut
+    // short by the lane after word 3 has its tag. Word 3 opens the frame, but with a VLAN tag only
+    // the last word tells, so the flag goes with the verdict: it is set by the frame's last word
+    // and read three cycles later with the frame check's result, and the next frame cannot open
+    // sooner.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tag_cut <= 1'b0;
+        end else if (short_end || short_cut) begin
+            tag_cut <= 1'b1;
+        end else if (open_word3) begin
+            tag_cut <= in_eop & (vlan | (in_empty > 3'd2));
+        end else if (frame_open && is_word4 && in_eop) begin
+            tag_cut <= vlan & (in_empty == 3'd7);
+        end
+    end
+
     // Frame check
     fcs_check u_fcs (
         .clk       (clk),
@@ -350,6 +377,7 @@ module ecpri_parser #(
         verdict_fcs_good <= fcs_good;
         verdict_truncated <= abort_verdict;
         verdict_cut <= in_valid & in_sop;
+        verdict_tag_cut <= tag_cut;
     end
 
     // Sections and subcarriers
@@ -374,6 +402,7 @@ module ecpri_parser #(
         .verdict_fcs_good      (verdict_fcs_good),
         .verdict_truncated     (verdict_truncated),
         .verdict_cut           (verdict_cut),
+        .verdict_tag_cut       (verdict_tag_cut),
         .frame_width           (frame_width),
         .frame_stride          (frame_stride),
         .frame_stream          (walk_stream),

@@ -23,6 +23,7 @@ module section_unpack (
     input  logic        verdict_fcs_good,
     input  logic        verdict_truncated,
     input  logic        verdict_cut,
+    input  logic        verdict_tag_cut,
     output logic [4:0]  frame_width,
     output logic [1:0]  frame_stride,
     output logic [3:0]  frame_stream,
@@ -90,6 +91,7 @@ module section_unpack (
     logic         fcs_good;
     logic         truncated;
     logic         cut_by_sop;
+    logic         tag_cut;
     logic         abandon;
     logic         done_now;
 
@@ -199,6 +201,7 @@ module section_unpack (
             fcs_good <= verdict_fcs_good;
             truncated <= verdict_truncated;
             cut_by_sop <= verdict_cut;
+            tag_cut <= verdict_tag_cut;
         end
     end
 
@@ -349,7 +352,8 @@ module section_unpack (
 
     // Items
     // Outcome order: unmatched, then a frame cut short (counted only when cut by a new start of
-    // frame), then a bad FCS, then a format error.
+    // frame), then a bad FCS, then a format error. A frame that ended inside its symbol tag has
+    // a header that is not good up to the tag: no frame end, and a format error if its FCS is good.
     assign done_now = (state == WAIT) && verdict_seen;
 
     always_ff @(posedge clk) begin
@@ -369,11 +373,11 @@ module section_unpack (
     end
 
     always_ff @(posedge clk) begin
-        done_frame_end <= frame_parse;
-        done_frame_ok <= frame_parse & !truncated & fcs_good & structure_ok;
+        done_frame_end <= frame_parse & !tag_cut;
+        done_frame_ok <= frame_parse & !tag_cut & !truncated & fcs_good & structure_ok;
         done_unmatched <= frame_unmatched;
         done_fcs_error <= !frame_unmatched & !truncated & !fcs_good;
-        done_format_error <= !frame_unmatched & (truncated ? cut_by_sop : fcs_good & !structure_ok);
+        done_format_error <= !frame_unmatched & (truncated ? cut_by_sop : fcs_good & (!structure_ok | tag_cut));
     end
 
 endmodule
