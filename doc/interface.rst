@@ -812,7 +812,8 @@ Concurrent requests
        than its own and the one two before it
      - The frame is dropped from that section on and counted once as an
        overrun.
-   * - A section of E+1 for a half that still holds E-1
+   * - A section for a half that still holds the tag two before it (E-1 for
+       a section of E+1, or any tag while E is undefined)
      - The section waits in the spill memory and is copied into the half
        after its release (plan, section Spill memory). It is counted as an
        overrun, with the rest of its frame dropped, only if its bank has no

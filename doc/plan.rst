@@ -330,10 +330,10 @@ that A occupied, so it can only be written once the slot that read A has
 released that half.
 
 A section whose tag is accepted is written into its half when the half is
-FREE, or FILLING or ERRORED with the section's tag. A section of E+1 whose
-half still holds E-1 (the symbol under analysis, or one about to be
-released) goes to the spill memory instead, and so does every later section
-of that stream and tag until the spill has been copied back. Any other
+FREE, or FILLING or ERRORED with the section's tag. A section whose half
+still holds the tag two before it (E-1 for a section of E+1, or any tag
+while E is undefined) goes to the spill memory instead, and so does every
+later section of that stream and tag until the spill has been copied back. Any other
 section is an overrun and counted in ``STREAM_OVERRUNS``. In particular a
 COMPLETE half takes no more sections. The first late or overrun section of a
 frame drops the rest of that frame, which is then not committed, and counts
