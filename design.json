@@ -131,7 +131,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_lane",
-      "+test=reset_core,reset_trace,reset_ports,short_frames",
+      "+test=reset_core,reset_trace,reset_ports,short_frames,frame_ends_in_tag",
       "+test=skew",
       "+test=lane_stop",
       "+test=restart,disable_in_slot,reenable_in_slot",

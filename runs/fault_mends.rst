@@ -128,3 +128,99 @@ Known limits of this test:
 - The records of T+2 are not required, since the specification allows their
   sections to be spilled or counted as overruns. The overrun and spill
   counters are not read.
+
+A frame that ends inside its tag
+--------------------------------
+
+A sixth fault was shown on the RTL of commit 94821f0. A frame whose FCS
+begins inside its symbol tag (a 29-byte frame, FCS from byte 25) is a format
+error, and since its header is not good up to the tag, nothing at the stream
+level may follow from it (interface specification, section Frame outcome).
+The parser still formed a tag from the FCS bytes in the tag's place and
+judged the frame by it. With E = 178 and FCS byte 0x48 at byte 25, the
+would-be tag 22 was counted in ``STREAM_LATE[3]`` and started the time-out,
+so 3,200 cycles later every enabled stream was counted as missed and
+``STATUS`` read 0x117 (E = 23) after a pause on every lane. With a would-be
+tag of E+1 the half of stream 3 became ERRORED, and the stream's next good
+symbol of that tag was reported errored. Commit 7d2d12d (``ecpri_parser``
+and ``section_unpack``) treats such a header as not good up to the tag.
+
+The test ``frame_ends_in_tag`` was written from the specification by a
+different author than the mend. All 12 streams are enabled, ``TIMEOUT`` is
+200, and eAxC 0x551b is mapped to stream 3 on lane 3 through map entry 3 of
+lane 3, which names stream 15 and so never matches in the 12-stream build.
+Each frame is sent alone on lane 3, and the test checks its FCS, every lane
+counter and every ``STREAM_LATE`` counter after it.
+
+============================  =======  =============  ===============================================
+Frame                         E        Would-be tag   Required
+============================  =======  =============  ===============================================
+29 bytes                      178      22             format error only, and after 6,400 idle cycles
+                                                      no ``STREAM_MISSED`` and ``STATUS`` 0x1b2
+29 bytes (core reset before)  181      182            format error only, and the stream's record of
+                                                      182 good and equal to the model's
+VLAN, 33 bytes                183      27             format error only
+VLAN, 32 bytes (word 3 full)  183      71             format error only
+28 bytes                      183      30             format error only, and after the three frames
+                                                      no ``STREAM_MISSED`` and ``STATUS`` 0x1b7
+30 bytes, bad FCS             184      (184 whole)    FCS error, and the stream's record of 184
+                                                      errored
+============================  =======  =============  ===============================================
+
+Besides these frames, every stream sends the symbols of tags 177 and 180 to
+184 in full, and each record is checked against the reference model and the
+tracker rules.
+The record of 183 must show that the tracker took the result of 182. The
+30-byte frame holds its whole tag ahead of the FCS, so it is the one case in
+which the half becomes ERRORED, and it shows that the mend did not move the
+limit too far.
+
+With the patch ``frame_ends_in_tag.patch`` (the RTL of 94821f0) the test
+fails in every case that ends inside the tag::
+
+    frame_ends_in_tag on test frame_ends_in_tag: BENCH FAIL 26 of 806 checks failed in test frame_ends_in_tag, first frame_ends_in_tag at 6.598 us: 29 bytes, FCS byte 0x48 in the tag's place (would-be tag 22): STREAM_LATE[3] +1, all streams +1 (expected +0)
+    [13035000] ERROR 29 bytes, would-be tag 22: no STREAM_MISSED after 6400 idle cycles (12 counted on 12 streams)
+    [13047000] ERROR 29 bytes, would-be tag 22: STATUS after the pause reads 0000000000000117 (expected 00000000000001b2)
+    [32025000] ERROR stream 3, record of tag 182 good and as the model (status 1 bin 0 frac 0 delay 0 phase 0 peak 0000000000000000, model bin 128 frac -46 delay -32768 phase -28225 peak 000e4accffe149ef)
+
+Each of the 33, 32 and 28-byte frames counted one late event, and after the
+pause ``STATUS`` read 0x11f (E = 31, the 28-byte frame's would-be tag plus
+one). The remaining failures follow from that. Symbol 183 was then late on
+every stream, the 30-byte frame's counts were taken among 30 late events, and
+``STREAM_MISSED`` read 2 on all 12 streams at the end.
+
+=================================  ==============  ==============
+                                   RTL of 94821f0  RTL of 7d2d12d
+=================================  ==============  ==============
+``STREAM_LATE`` after the frames   +1 for each     +0
+``STATUS`` after the first pause   0x117           0x1b2
+Record of stream 3, tag 182        errored         good
+Failed checks                      26 of 806       0 of 806
+=================================  ==============  ==============
+
+On the mended RTL the test passes in 7.0 s of simulation alone (51.6 us
+simulated). Its group ``reset_core,reset_trace,reset_ports,short_frames,
+frame_ends_in_tag`` passes in 17.5 s (87 us simulated), about as long as the
+longest review group (18.2 s). All twelve bench runs pass in 103 s of
+simulation together, of which about 7 s is this test's own time. The bench
+was not run again without the test for comparison.
+
+Known limits of this test:
+
+- Only lane 3, stream 3 and one eAxC ID are used, and the frames reach the
+  stream through a spare map entry.
+- The frames that end inside the tag are 28 and 29 bytes without a VLAN tag
+  and 32 and 33 with one. A would-be tag of E+1 is tried only at 29 bytes,
+  and a would-be tag of E, or one with an illegal slotId or symbolId, is not
+  tried.
+- No frame of 30 or 31 bytes with a VLAN tag is sent, nor a frame cut by an
+  ``rx_sop`` inside its tag.
+- The 30-byte frame is sent only with a bad FCS. With a good FCS it is a good
+  frame with no section, and its commit would start the time-out, which the
+  test does not cover.
+- After the first case fails, later cases of the same run are judged on a
+  moved E, so on a faulty design their failures are partly consequences. The
+  core reset keeps the second case apart from the first, not the later ones.
+- The reference model's frame parser is not used, so the lane and stream
+  counters are judged from the specification directly. ``STREAM_OVERRUNS``
+  is read only at the end, and the spill memory is not observed.

@@ -169,6 +169,7 @@ module barbtail_dpa_tb;
       "errored_first_record":   test_errored_first_record();
       "reset_ports":            test_reset_ports();
       "short_frames":           test_short_frames();
+      "frame_ends_in_tag":      test_frame_ends_in_tag();
       default:                  check(1'b0, $sformatf("unknown test name %s", name));
     endcase
     $display("bench: test %s %s, %0d failed checks", name, failure_count == failures_before ? "passed" : "FAILED",

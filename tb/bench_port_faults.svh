@@ -1,4 +1,4 @@
-// Port handshakes across a core reset, and frames of two and three lane words
+// Port handshakes across a core reset, and frames too short for their header
 
   // Port samples while the core domain is in reset
   int    held_samples = 0;
@@ -430,4 +430,225 @@
     // The worked frame is still parsed and committed, and its tag 173 defines E
     short_case("worked frame after the short frames", with_fcs(frame_bytes(worked, 88)), 1'b0, LANE0_NONE);
     expect_register(ADDR_STATUS, 64'h1AD, "STATUS after the worked frame: E defined, E = 173");
+  endtask
+
+  // Frames that end inside their symbol tag
+  localparam int TAG_STREAM = 3;
+  localparam int TAG_LANE = 3;
+  localparam int TAG_TIMEOUT = 200;
+  localparam int TAG_PAUSE_CYCLES = 2 * 16 * TAG_TIMEOUT;
+
+  int tag_lane_before [16];
+  int tag_late_before [16];
+
+  task automatic tag_counts_clear();
+    for (int i = 0; i < 16; i++) begin
+      tag_lane_before[i] = 0;
+      tag_late_before[i] = 0;
+    end
+  endtask
+
+  // Entry 3 of lane 3 names stream 15, which the 12-stream build never matches, so it is free to
+  // map eAxC 0x551b to stream 3 beside the stream's own entry.
+  task automatic tag_configure();
+    configure(all_streams, 3, 2, TAG_TIMEOUT);
+    reg_write(ADDR_EAXC_MAP + 16'(4 * TAG_LANE + 3), 64'h8000_551b | 64'(TAG_STREAM << 16));
+    tag_counts_clear();
+  endtask
+
+  task automatic tag_symbol(int symbol);
+    send_symbol_all(symbol);
+    wait_symbol_results(symbol, SYMBOL_BOUND_CYCLES);
+    core_cycles(100);
+    check_symbol_results(symbol, "frame_ends_in_tag");
+  endtask
+
+  task automatic expect_tag_counts(string name, int format_errors, int fcs_errors);
+    logic [63:0] values [$];
+    int          change [16];
+    int          late_change [16];
+    bit          same;
+    bit          late_same;
+    int          late_total;
+
+    reg_read_block(ADDR_LANE_DROPS, 16, values);
+    same = values.size() == 16;
+    for (int i = 0; i < 16; i++) begin
+      int expected;
+      expected = (i == 8 + TAG_LANE) ? format_errors : (i == 4 + TAG_LANE) ? fcs_errors : 0;
+      change[i] = (values.size() == 16) ? int'(values[i]) - tag_lane_before[i] : 0;
+      same &= change[i] == expected;
+      if (values.size() == 16)
+        tag_lane_before[i] = int'(values[i]);
+    end
+    check(same, $sformatf("%s: LANE_FORMAT_ERRORS[%0d] +%0d, LANE_FCS_ERRORS[%0d] +%0d (expected +%0d +%0d), other lane counters unchanged",
+                          name, TAG_LANE, change[8 + TAG_LANE], TAG_LANE, change[4 + TAG_LANE], format_errors,
+                          fcs_errors));
+
+    reg_read_block(ADDR_STREAM_LATE, num_streams, values);
+    late_same = values.size() == num_streams;
+    late_total = 0;
+    for (int i = 0; i < num_streams; i++) begin
+      late_change[i] = (values.size() == num_streams) ? int'(values[i]) - tag_late_before[i] : 0;
+      late_same &= late_change[i] == 0;
+      late_total += late_change[i];
+      if (values.size() == num_streams)
+        tag_late_before[i] = int'(values[i]);
+    end
+    check(late_same, $sformatf("%s: STREAM_LATE[%0d] +%0d, all streams +%0d (expected +0)", name, TAG_STREAM,
+                               late_change[TAG_STREAM], late_total));
+  endtask
+
+  // One frame on the lane, its FCS judged first, then the counters
+  task automatic tag_frame(string name, octets_t bytes, bit fcs_good, int format_errors, int fcs_errors);
+    octets_t     body;
+    logic [31:0] fcs;
+    for (int i = 0; i < bytes.size() - 4; i++)
+      body.push_back(bytes[i]);
+    fcs = {bytes[bytes.size() - 1], bytes[bytes.size() - 2], bytes[bytes.size() - 3], bytes[bytes.size() - 4]};
+    check((frame_crc(body) == fcs) == fcs_good,
+          $sformatf("%s: FCS %h, CRC of the first %0d bytes %h", name, fcs, body.size(), frame_crc(body)));
+    send_bytes(TAG_LANE, bytes, 1'b0);
+    lane_idle(TAG_LANE, 4);
+    core_cycles(60);
+    expect_tag_counts(name, format_errors, fcs_errors);
+  endtask
+
+  // Every lane idle for twice the time-out
+  task automatic tag_pause(string name, logic [63:0] status);
+    logic [63:0] values [$];
+    int          missed;
+    int          streams;
+    core_cycles(TAG_PAUSE_CYCLES);
+    reg_read_block(ADDR_STREAM_MISSED, num_streams, values);
+    missed = 0;
+    streams = 0;
+    foreach (values[i]) begin
+      missed += int'(values[i]);
+      streams += (values[i] != 0);
+    end
+    check(values.size() == num_streams && missed == 0,
+          $sformatf("%s: no STREAM_MISSED after %0d idle cycles (%0d counted on %0d streams)", name,
+                    TAG_PAUSE_CYCLES, missed, streams));
+    expect_register(ADDR_STATUS, status, $sformatf("%s: STATUS after the pause", name));
+  endtask
+
+  task automatic tag_record(input int tag, output bit found, output logic [63:0] words [4], output bit clean);
+    int position;
+    position = drained_position(TAG_STREAM, tag);
+    found = position >= 0;
+    clean = found && drained_clean[TAG_STREAM][position];
+    if (found)
+      words = drained_words[TAG_STREAM][tag];
+  endtask
+
+  task automatic test_frame_ends_in_tag();
+    logic [63:0] words [$];
+    logic [63:0] record [4];
+    bit          found;
+    bit          clean;
+    int          position;
+
+    watchdog_us = 90.0;
+    power_on_reset();
+    x_watch = 1'b1;
+    record_check_quiet = 1'b1;
+    check(num_streams < 16, $sformatf("frame_ends_in_tag: map entry 3 of lane 3 unused in the %0d-stream build",
+                                      num_streams));
+    symbol_linear_table[0] = 177;
+    for (int symbol = 1; symbol < 6; symbol++)
+      symbol_linear_table[symbol] = 179 + symbol;
+
+    for (int stream = 0; stream < 16; stream++) begin
+      drained_tags[stream].delete();
+      drained_clean[stream].delete();
+    end
+    kept_records.delete();
+    records_kept = 1'b1;
+    record_drain = 1'b1;
+    fork
+      drain_records();
+    join_none
+
+    // Would-be tag outside the window
+    tag_configure();
+    tag_symbol(0);
+    expect_register(ADDR_STATUS, 64'h1b2, "tag 177 analysed, E = 178");
+    words = '{HEAD_MAC, HEAD_ECPRI, 64'h00d8551b00871000, 64'h00483e00c2000000};
+    tag_frame("29 bytes, FCS byte 0x48 in the tag's place (would-be tag 22)", frame_bytes(words, 29), 1'b1, 1, 0);
+    tag_pause("29 bytes, would-be tag 22", 64'h1b2);
+
+    // Would-be tag E+1
+    // A core reset in between keeps this case apart from the one before, and tag 180 then sets E.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(5);
+    core_rst_n = 1'b1;
+    core_cycles(10);
+    clear_results();
+    records_total = 0;
+    records_errored = 0;
+    tag_configure();
+    tag_symbol(1);
+    expect_register(ADDR_STATUS, 64'h1b5, "after the core reset, tag 180 analysed, E = 181");
+    words = '{HEAD_MAC, HEAD_ECPRI, 64'h0196551b001b1004, 64'h00cc61967a000000};
+    tag_frame("29 bytes, FCS byte 0xcc in the tag's place (would-be tag 182)", frame_bytes(words, 29), 1'b1, 1, 0);
+    tag_symbol(2);
+    tag_symbol(3);
+    tag_record(182, found, record, clean);
+    check(found && record[0][39:32] == 8'h00 && clean,
+          $sformatf("stream %0d, record of tag 182 good and as the model (%s, model %s)", TAG_STREAM,
+                    found ? record_text(record) : "no record", model_text(TAG_STREAM, 182)));
+
+    // VLAN frames, E = 183
+    // The 32-byte frame ends exactly at the end of word 3, and the 28-byte one has only frameId
+    // ahead of its FCS. Their ecpriSeqid values were chosen so that the FCS bytes read as a legal
+    // slotId and symbolId, which gives a late would-be tag like the 33-byte frame's.
+    expect_register(ADDR_STATUS, 64'h1b7, "tags 181 and 182 analysed, E = 183");
+    words = '{HEAD_MAC, 64'h0000000281000005, 64'haefe10000260551b, 64'h00201000004deff8, 64'had00000000000000};
+    tag_frame("VLAN, 33 bytes, FCS byte 0x4d in the tag's place (would-be tag 27)", frame_bytes(words, 33), 1'b1, 1,
+              0);
+    words = '{HEAD_MAC, 64'h0000000281000005, 64'haefe1000000c551b, 64'h00801000c0074647};
+    tag_frame("VLAN, 32 bytes, FCS bytes 0xc0 0x07 in the tag's place (would-be tag 71)", frame_bytes(words, 32), 1'b1,
+              1, 0);
+    words = '{HEAD_MAC, HEAD_ECPRI, 64'h0008551b00851000, 64'hb148ec7000000000};
+    tag_frame("28 bytes, FCS bytes 0xb1 0x48 in the tag's place (would-be tag 30)", frame_bytes(words, 28), 1'b1, 1,
+              0);
+    tag_pause("VLAN and 28-byte frames", 64'h1b7);
+
+    // The tracker took tag 182
+    tag_symbol(4);
+    position = drained_position(TAG_STREAM, 182);
+    if (position >= 0 && position + 1 < drained_tags[TAG_STREAM].size()) begin
+      int next_tag;
+      next_tag = drained_tags[TAG_STREAM][position + 1];
+      record = drained_words[TAG_STREAM][next_tag];
+      check(next_tag == 183 && record[0][39:32] == 8'h00 && drained_clean[TAG_STREAM][position + 1],
+            $sformatf("stream %0d, next record (tag %0d) good and its tracker continues from tag 182 (u %0d f %0d fd %0d)",
+                      TAG_STREAM, next_tag, $signed(record[3][63:32]), $signed(record[3][31:0]),
+                      $signed(record[2][15:0])));
+    end else begin
+      check(1'b0, $sformatf("stream %0d, a record follows that of tag 182", TAG_STREAM));
+    end
+
+    // Whole tag and a bad FCS
+    // With 30 bytes the tag lies ahead of the FCS, so the header is good up to the tag and the
+    // half of tag 184 (E) becomes ERRORED.
+    expected_error[TAG_STREAM][184] = ERROR_ALWAYS;
+    words = '{HEAD_MAC, HEAD_ECPRI, 64'h000a551b00901000, 64'h1142000000000000};
+    tag_frame("30 bytes, tag 184 whole, bad FCS", with_fcs(frame_bytes(words, 26), 32'h0000_0100), 1'b0, 0, 1);
+    tag_symbol(5);
+    tag_record(184, found, record, clean);
+    check(found && record[0][39:32] == 8'h01 && clean,
+          $sformatf("stream %0d, record of tag 184 errored (%s)", TAG_STREAM,
+                    found ? record_text(record) : "no record"));
+
+    record_drain = 1'b0;
+    core_cycles(2);
+    records_kept = 1'b0;
+    check(records_errored == 1, $sformatf("frame_ends_in_tag: one errored record since the core reset (%0d)",
+                                          records_errored));
+    expect_counters_zero(ADDR_STREAM_MISSED, num_streams, "STREAM_MISSED");
+    expect_counters_zero(ADDR_STREAM_OVERRUNS, num_streams, "STREAM_OVERRUNS");
+    report_trace();
   endtask
