@@ -1,5 +1,5 @@
 Faults seen at the ports, and their tests
-========================================
+=========================================
 
 Four faults of the frozen RTL were shown at the block's ports with legal
 input. Each was mended at its cause (commits 2c59d5c, 5706238, c75f289 and

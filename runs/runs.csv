@@ -25,3 +25,4 @@ m3e,59ffe37 (clock leaf split at 35 ps in two rounds with the gates above split 
 m3f,c91a720 with dfa3350 (core clock tree with INVx13 trunk; arm repeaters and quadrant drivers; BUFx24 root; at most 8 loads a tap; polarity walk); make signoff in a fresh clone with the stages to placement from m3e and the global route from an experiment folder on the system allocator; partial record,global route (no overflow; 1634419 um; 16 shift-mode hold cells); detailed route running at the time of the record,+30.7 ps (func SS; global route after repair),,+6.8 ps (FF; global route after repair),0 (global route; 1634419 um),,
 m3g,395786f (the four fault mends of 2c59d5c to 1a0a897; scan stitching through buffers; tree builder wire rules off before global routing); make signoff CORES=8 FLOW_CORES=10 in a fresh clone from synthesis,GDS (detailed route clean after 6 iterations; 1 h 5 min; peak 47.6 GB with swap); ECO 18 swaps; full sign-off SIGNOFF FAIL with 28 classes passed (clocks fails on TT clock slew 61.5 ps on 9 pins); every own check passes (core clock insertion 344.6 ps),+16.1 ps (func SS; ECO on the flow extraction; sign-off slack passes all 48 items),0,+4.2 ps (FF; ECO on the flow extraction; sign-off slack passes),0 (global route; 1612619 um),0 router violations; DRC passes,153375 cells final (143387 synthesized)
 m3h,1f79eec (the re-enable mend; flow of m3g unchanged); make signoff CORES=8 FLOW_CORES=10 in a fresh clone from synthesis through the ECO; sign-off at c15c913 (test and empty pending list; no flow input changed) with signoff run -j 12,GDS (detailed route clean after 6 iterations; 1 h 18 min; peak 47.8 GB with swap); ECO 21 swaps; full sign-off SIGNOFF PASS with 29 classes passed; every own check passes (core clock insertion 346.4 ps),+8.4 ps (func SS; sign-off),0,+2.2 ps (FF; func and shift; sign-off),0 (global route; 1621901 um),0 router violations; DRC passes,154428 cells final (144353 synthesized)
+m3i,7d2d12d (the frame-tag mend; flow of m3h unchanged); make flow-eco-final CORES=8 FLOW_CORES=10 in a fresh clone from synthesis; sign-off at 353b0f3 (test and docs; no flow input changed) with signoff run --release -j 12,GDS (detailed route clean after 7 iterations; 1 h 18 min; peak 48.9 GB with swap); ECO 6 swaps; full sign-off SIGNOFF FAIL with 28 classes passed (electrical: slew 326.6 ps on 2 pins at SS); own checks pass but core clock insertion at SS (359.2 ps; skew 62.5 ps),+20.2 ps (func SS; sign-off),0,+2.25 ps (FF; func and shift; sign-off),0 (global route; 1649218 um),0 router violations; DRC passes,154403 cells final (144355 synthesized)
