@@ -12,14 +12,12 @@ the outline is pinned at a die of 316.925 x 213.960 um (67,809 um2) with a
 core of 308.83 x 205.74 um. The interface specification says what the ports
 do, and the plan says how the block works inside.
 
-This is release 1.0 (commit c0f298d), which is not signed off. The current
-design (the RTL of commit 1f79eec, run m3h) gives SIGNOFF PASS, but no
-release or hand-off views have been made from it yet. Figures name the run
-that produced them. Most come
-from the release run: run m3d's routed database (the flow of commit df7d5a6)
-with the ECO stage of commit c3da1a3, which swapped 35 cells between
-threshold-voltage flavours and kept every wire, signed off with ``make signoff``
-and read by ``make handoff`` on commit c0f298d (runs/rel1.rst).
+These notes describe the current design, the RTL of commit 7d2d12d laid
+out as run m3i (runs/m3i.rst), which is not signed off (see Known
+limitations). Figures name the run that produced them. Most come from run
+m3i's ECO database, whose swaps change cells between threshold-voltage
+flavours and keep every wire, read by the sign-off command, by ``make checks
+CHECK_VARIANT=eco`` and by ``make handoff`` on commit 353b0f3.
 
 Hand-off views
 ==============
@@ -27,8 +25,8 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database of the flow's ECO stage, or of the base run with
 ``HANDOFF_VARIANT=base``. The views are built on demand and never kept in the
-repository. The figures of this section come from ``make handoff`` on the
-final database of the release run.
+repository. The figures of this section come from ``make handoff`` on run
+m3i's ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +75,7 @@ final database of the release run.
 Every view is read back once, and ``make handoff`` fails on any mismatch
 (``make handoff-bad`` shows each check failing on a spoiled copy). The abstract
 and the netlist are read together and must agree on every port in both
-directions, and on the release run they agreed on all 1,486 signal ports (515 north
+directions, and on run m3i they agreed on all 1,486 signal ports (515 north
 and 513 south on M5, 170 east and 288 west on M4). Each SDC is read on the
 netlist with the SS libraries, and no object may go unmatched and the clocks
 must equal the source's. Both did, with 4,492 commands in ``func.sdc`` and
@@ -86,11 +84,11 @@ instance and compared port by port with the block's own timing at its corner,
 with the same parasitics and without the derates and uncertainty, which the
 model writer leaves out. The setup and hold arcs of all 868 timed inputs
 agreed exactly (tolerance 1 ps), and the clock-to-output arcs of the 596 timed
-outputs agreed within 3.0 ps at SS and 2.4 ps at FF (tolerance 10 ps), since
+outputs agreed within 2.5 ps at SS and at FF (tolerance 10 ps), since
 the model leaves out the port wire's resistance into the outside load.
 
 Note that the models carry no on-chip variation and no clock uncertainty.
-With our 5% derates the block has up to 32.4 ps less slack at SS and 19.9 ps
+With our 5% derates the block has up to 29.8 ps less slack at SS and 19.0 ps
 at FF than its model, so the chip's own derates must be applied to the instance.
 Time the model with propagated clocks, because with ideal clocks the timer
 takes the block's clock insertion off its checks. The eight unused
@@ -102,16 +100,16 @@ supplies must be joined by name, or a netlist with supply ports written with
 Pins
 ====
 
-The table summarizes the pin table that ``scripts/pin_table.tcl`` wrote from
-the routed database of run m3b; the one that ``make handoff`` wrote from the
-release run's final database is the same file, byte for byte, as runs m3d's and
-m3c-eco2's.
+The table summarizes the pin table that ``make handoff`` wrote from run
+m3i's ECO database (``scripts/pin_table.tcl``). It is the same file, byte
+for byte, as the one written from run m3h's, and every group lies where run
+m3b first placed it.
 Coordinates are pin centres. Every group is
 one run of pins 0.096 um apart. Within the command, result and lane groups
 the bits are in the order that pin placement chose, and ``pins.rst`` in the
 hand-off folder gives every pin.
 
-.. list-table:: Signal pins, run m3b
+.. list-table:: Signal pins, run m3i
    :header-rows: 1
    :widths: 12 40 8 8 32
 
@@ -193,12 +191,13 @@ clocks, and they should check the figures below against that budget.
 
 Insertion is the latest arrival at a register or macro clock pin, counted
 from the clock port. Skew is the latest minus the earliest arrival in the
-domain. Both were measured with ``make check-clocks`` on the final database of
-the release run (run m3d's routed database; the ECO's swaps touch no clock
-cell), with the flow's own extraction, propagated clocks and no
-on-chip variation. Sinks include the macro clock pins.
+domain. Both were measured with ``make check-clocks`` on run m3i's ECO
+database (whose swaps touch no clock cell), with the flow's own extraction,
+propagated clocks and no on-chip variation. Sinks include the macro clock
+pins. The figures include the delay of the driving cell that the constraints
+put on each port (18.8 ps at SS on the core clock).
 
-.. list-table:: Clock insertion and skew, release 1.0
+.. list-table:: Clock insertion and skew, run m3i
    :header-rows: 1
    :widths: 16 10 12 12 12 12 12 14
 
@@ -212,62 +211,60 @@ on-chip variation. Sinks include the macro clock pins.
      - Against 350 / 80 ps
    * - ``lane0_clk``
      - west
-     - 461
-     - 143.4
-     - 15.0
-     - 92.8
-     - 15.1
+     - 460
+     - 133.9
+     - 13.7
+     - 87.5
+     - 15.2
      - met
    * - ``lane1_clk``
      - west
-     - 461
+     - 460
      - 138.6
-     - 12.0
+     - 11.6
      - 90.0
-     - 13.3
+     - 12.7
      - met
    * - ``lane2_clk``
      - west
-     - 461
-     - 124.3
-     - 11.2
-     - 79.9
-     - 12.2
+     - 460
+     - 123.6
+     - 10.8
+     - 76.5
+     - 8.9
      - met
    * - ``lane3_clk``
      - west
-     - 461
-     - 136.5
-     - 19.3
-     - 91.9
-     - 20.8
+     - 460
+     - 131.7
+     - 23.2
+     - 90.0
+     - 25.2
      - met
    * - ``core_clk``
      - east
-     - 22,738
-     - 440.1
-     - 112.0
-     - 299.5
-     - 66.7
-     - insertion and skew over at SS
+     - 22,740
+     - 359.2
+     - 62.5
+     - 272.5
+     - 49.8
+     - insertion over at SS
    * - ``trace_clk``
      - north
      - 1,028
-     - 316.1
-     - 41.7
-     - 196.8
-     - 25.3
+     - 334.9
+     - 44.1
+     - 198.7
+     - 26.8
      - met
 
-The core clock misses the insertion cap at SS by 90.1 ps and the skew cap by
-32.0 ps; its latest sinks are the peak table registers behind
-``u_peak.g_table[62].u_pair_gate``. That gate, an ``ICGx1`` sized at the tree
-step for one leaf buffer, drives a second one since the leaf split before
-global routing, and gives 66.9 ps of delay and 130.5 ps of slew at SS. Run m3c,
-without the split, read 392.9 ps and 59.7 ps. Every other clock meets both caps
-at both corners, and every clock meets both at FF. The trace clock's gates are
-clustered in pairs from run m3d on, which took its skew at SS from 96.7 ps
-(run m3c) to 41.7 ps.
+The core clock misses the insertion cap at SS by 9.2 ps, on 165 of its
+register pins (the latest at ``u_tracker.phase_step[15]``). Its tree has ten
+stages from the pin, and the root buffer alone takes 59 ps at SS. The same
+flow gave 346.4 ps on run m3h and 344.6 ps on run m3g, so the tree has no
+margin against the spread between placements. Counted after the port's
+driving cell, the figure is 340.4 ps. Every other clock meets both caps at
+both corners, and every clock meets both at FF.
 
 Port budgets
 ============
@@ -405,7 +402,7 @@ band and back east along the lower half, so both ends lie near the test
 pins. A synchronizer's first stage is always followed in its chain by its
 second stage, so no chain ends on one.
 
-.. list-table:: Scan chains, run m2d
+.. list-table:: Scan chains, run m3i (flop counts) and run m2d (contents)
    :header-rows: 1
    :widths: 12 12 12 64
 
@@ -425,7 +422,7 @@ second stage, so no chain ends on one.
      - Both trace stages (2 x 512 data bits) and the two valid bits
    * - 5 to 15
      - core
-     - 2,053 to 2,077
+     - 2,055 to 2,080
      - One band each from north (5) to south (15), so a unit spreads over
        the chains of the bands it covers. Chains 5 and 6 hold mostly the
        phase trackers, part of the stream router, lane 0's parser and the
@@ -437,8 +434,9 @@ second stage, so no chain ends on one.
        selection and the controllers of the south stream buffers (streams 6
        to 11). The core side of each lane path sits in these chains too.
 
-The longest chain, 2,077 flops in run m2d, takes 2,077 shift cycles, about
-21 us at 10 ns. The reset synchronizers, built from ``DFFASRHQNx1``, are not
+The longest chain, 2,080 flops in run m3i, takes 2,080 shift cycles, about
+21 us at 10 ns. The contents column was read on run m2d's chains and not
+again on run m3i's. The reset synchronizers, built from ``DFFASRHQNx1``, are not
 scan flops and are in no chain.
 
 Resets
@@ -481,7 +479,7 @@ Power
 The supply pins are the M9 straps of the block's grid, and the chip grid
 connects to them from above. Signals use M1 to M7 only.
 
-.. list-table:: Supply pins, run m3b and release 1.0 (the same in the release LEF)
+.. list-table:: Supply pins, run m3i (the hand-off LEF; the same as in runs m3b and m3d)
    :header-rows: 1
    :widths: 10 10 10 36 14 20
 
@@ -509,8 +507,8 @@ The straps run north to south, centred at y 106.920.
 The block may use 2% of the 0.7 V supply (14 mV) as static drop on each
 rail, measured from its M9 pins at the workload's power. The chip grid's drop
 to those pins adds to it and must be budgeted at the chip level. The sign-off
-analysis of the release run gave 0.96% (6.7 mV) on the worst rail, so the block uses
-about half of its share. The macro power in the analysis is the
+analysis of run m3i gave 1.29% (9.0 mV) on VDD and 0.96% (6.7 mV) on VSS, so
+the block uses about two thirds of its share. The macro power in the analysis is the
 specification's estimate, so the drop is an estimate too.
 
 Macros
@@ -570,13 +568,12 @@ Gray read pointer back into the lane domain. Each bit must reach its first
 synchronizer flop within 800 ps of launch, and the bits of one bus may spread
 by at most 150 ps. The report measures each bit from the launch flop's clock
 pin to the first synchronizer flop's D pin, with propagated clocks and the
-late derates of the functional constraints. On the final database of the
-release run (``make handoff``, and ``make checks CHECK_VARIANT=eco`` within
-``make signoff``) every bus passes. The
-worst bit is 123.6 ps and the widest spread 24.0 ps, both at SS on
-``lane0.wptr_gray``.
+late derates of the functional constraints. On run m3i's ECO database
+(``make handoff``, and ``make checks CHECK_VARIANT=eco``) every bus passes.
+The worst bit is 147.7 ps and the widest spread 48.9 ps, both at SS on
+``lane3.wptr_gray``.
 
-.. list-table:: Gray buses, release 1.0
+.. list-table:: Gray buses, run m3i
    :header-rows: 1
    :widths: 20 28 12 28 12
 
@@ -586,53 +583,53 @@ worst bit is 123.6 ps and the widest spread 24.0 ps, both at SS on
      - Arrival FF (ps)
      - Spread FF (ps)
    * - ``lane0.wptr_gray``
-     - 99.5 to 123.6
-     - 24.0
-     - 50.5 to 61.8
-     - 11.3
+     - 97.0 to 108.6
+     - 11.7
+     - 49.3 to 54.6
+     - 5.3
    * - ``lane0.rptr_gray``
-     - 98.0 to 108.0
-     - 10.0
-     - 50.1 to 54.9
-     - 4.9
+     - 98.5 to 115.8
+     - 17.2
+     - 50.5 to 58.5
+     - 8.0
    * - ``lane1.wptr_gray``
-     - 97.7 to 108.8
-     - 11.0
-     - 50.1 to 55.1
-     - 4.9
+     - 98.6 to 138.9
+     - 40.3
+     - 50.4 to 67.9
+     - 17.5
    * - ``lane1.rptr_gray``
-     - 99.9 to 106.0
-     - 6.1
-     - 50.8 to 54.6
-     - 3.8
+     - 98.4 to 112.5
+     - 14.1
+     - 50.4 to 57.3
+     - 6.9
    * - ``lane2.wptr_gray``
-     - 99.4 to 109.1
-     - 9.7
-     - 50.7 to 55.2
-     - 4.5
+     - 98.9 to 111.6
+     - 12.7
+     - 50.7 to 56.2
+     - 5.5
    * - ``lane2.rptr_gray``
-     - 98.4 to 111.9
-     - 13.5
-     - 50.4 to 56.8
-     - 6.4
+     - 101.0 to 120.7
+     - 19.7
+     - 51.5 to 61.2
+     - 9.7
    * - ``lane3.wptr_gray``
-     - 99.8 to 115.6
-     - 15.9
-     - 51.2 to 57.9
-     - 6.7
+     - 98.7 to 147.7
+     - 48.9
+     - 50.6 to 71.1
+     - 20.5
    * - ``lane3.rptr_gray``
-     - 99.0 to 107.4
-     - 8.5
-     - 50.6 to 54.8
-     - 4.2
+     - 99.3 to 111.2
+     - 11.9
+     - 50.8 to 56.5
+     - 5.7
 
 The SS and FF parasitics are one extraction, because the kit has one set of RC
 rules, so the FF figures differ from the SS figures only by the cell
 libraries. The report lists every bit. The widest bus at SS reads::
 
-    bit  lane0.wptr_gray  0  u_lane[0].u_path.u_rx.wptr_gray[0]  u_lane[0].u_path.u_drain.u_wptr_sync.stage1_q[0]  107.8  pass
-    bit  lane0.wptr_gray  2  u_lane[0].u_path.u_rx.wptr_gray[2]  u_lane[0].u_path.u_drain.u_wptr_sync.stage1_q[2]  123.6  pass
-    bus  lane0.wptr_gray  all  7 bits, arrival 99.5 to 123.6 ps, spread 24.0 ps  pass
+    bit  lane3.wptr_gray  0  u_lane[3].u_path.u_rx.wptr_gray[0]  u_lane[3].u_path.u_drain.u_wptr_sync.stage1_q[0]  147.7  pass
+    bit  lane3.wptr_gray  6  u_lane[3].u_path.u_rx.wptr_gray[6]  u_lane[3].u_path.u_drain.u_wptr_sync.stage1_q[6]   98.7  pass
+    bus  lane3.wptr_gray  all  7 bits, arrival 98.7 to 147.7 ps, spread 48.9 ps  pass
 
 The flop names are shortened here by their cell suffixes. The synthesis keeps
 each pointer's registers as the RTL has them, so every Gray bit, the top one
@@ -641,26 +638,19 @@ included, has a flop of its own.
 Known limitations
 =================
 
-Release 1.0 is not signed off. The release run (``make signoff
-SIGNOFF_FLAGS=--release`` on commit c0f298d) gave SIGNOFF FAIL with 27 classes
-passed: under the release bars its two open items, in slack and clocks, fail.
-Setup passes in both modes at every corner (+23.7 ps at SS), hold passes in
-the functional mode at every corner (+2.1 ps at FF), slew and capacitance
-pass, and the router check, the DRC deck, LVS and the static IR drop pass. The
-following items are open.
+The current design is not signed off. ``signoff run --release`` on run
+m3i's ECO database gave SIGNOFF FAIL on one class, electrical, and every other
+class passed or had nothing to judge. Setup and hold pass in both modes at
+SS, TT and FF, and the router check, the DRC deck, LVS and the static IR
+drop pass. The following items are open.
 
-* Hold misses by 2.1 ps at FF in shift mode on one endpoint, a lane-to-core
-  crossing (``u_lane[1]`` flags into its drain's ``word_empty[0]``) that the
-  functional mode times only for its maximum delay. A hold miss does not
-  depend on the shift period, so a slower tester clock does not remove it.
-* The clock slew at registers reaches 62.0 ps at TT on 3 clock pins, against
-  60 ps.
-* The core clock reaches 440.1 ps of insertion and 112.0 ps of skew at SS,
-  against 350 ps and 80 ps (see Clocks).
-* The current RTL and flow meet all three items in run m3h, which gives
-  SIGNOFF PASS (README, Status); its views have not been handed off.
+* Two inputs of repair buffers, ``place20770/A`` and ``place20771/A``, see
+  326.6 ps of slew at SS against Liberty's 320 ps, in both modes. They sit at
+  the far end of a 155 um net whose driver is already the fastest flavour.
+* The core clock reaches 359.2 ps of insertion at SS against 350 ps (see
+  Clocks). Its skew, and every other clock, meet the caps.
 * Macro timing rests on typical-only models and is an estimate.
-* DRC was judged on 141 of the die's 704 windows, with the markers that stock
-  blocks also show left unjudged.
+* The DRC deck ran 258 rules with no violation. The 93,377 markers of the
+  kinds that stock blocks also show are not judged.
 * There is no constrained capture mode (``test_mode`` at 1 with ``scan_en``
   at 0). Only ``func`` and ``shift`` are timed.
