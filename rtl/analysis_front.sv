@@ -81,6 +81,8 @@ module analysis_front #(
     logic [3:0]   commit_max_exp;
     logic         late_seen;
     logic [7:0]   late_tag;
+    logic         late_pending;
+    logic [7:0]   late_pending_tag;
 
     // Buffer outputs
     logic [N*4-1:0]  half_state;
@@ -132,7 +134,9 @@ module analysis_front #(
         .ev_overrun    (ev_overrun),
         .ev_late       (ev_late),
         .late_seen     (late_seen),
-        .late_tag      (late_tag)
+        .late_tag      (late_tag),
+        .late_pending  (late_pending),
+        .late_pending_tag(late_pending_tag)
     );
 
     for (genvar s = 0; s < N; s++) begin : u_stream
@@ -194,6 +198,8 @@ module analysis_front #(
         .commit_tag       (commit_tag),
         .late_seen        (late_seen),
         .late_tag         (late_tag),
+        .late_pending     (late_pending),
+        .late_pending_tag (late_pending_tag),
         .expected_tag     (expected_tag),
         .expected_next    (expected_next),
         .expected_valid   (expected_valid),

@@ -21,6 +21,8 @@ module analysis_sched #(
     input  logic [7:0]                commit_tag,
     input  logic                      late_seen,
     input  logic [7:0]                late_tag,
+    input  logic                      late_pending,
+    input  logic [7:0]                late_pending_tag,
 
     output logic [7:0]                expected_tag,
     output logic [7:0]                expected_next,
@@ -236,8 +238,24 @@ module analysis_sched #(
     assign change_e        = start_symbol || (decide && give_up) || define_e;
 
     // A time-out without a slot moves past the most recent late tag, so that a source that
-    // restarted its count is met at a symbol whose sections have not yet been dropped.
-    assign resync          = timer_expired && !all_hold_q && late_valid;
+    // restarted its count is met at a symbol whose sections have not yet been dropped. Late
+    // events still in the router's registers count too, because they were judged against the
+    // window that is being left.
+    logic       late_recent;
+    logic [7:0] late_recent_tag;
+
+    always_comb begin
+        late_recent     = late_valid || late_seen || late_pending;
+        late_recent_tag = late_tag_q;
+        if (late_seen) begin
+            late_recent_tag = late_tag;
+        end
+        if (late_pending) begin
+            late_recent_tag = late_pending_tag;
+        end
+    end
+
+    assign resync          = timer_expired && !all_hold_q && late_recent;
 
     always_ff @(posedge clk) begin
         if (!rst_n || !cfg_enable) begin
@@ -252,8 +270,8 @@ module analysis_sched #(
             expected_tag   <= expected_next;
             expected_next  <= expected_next + 8'd1;
         end else if (decide && give_up) begin
-            expected_tag   <= resync ? late_tag_q + 8'd1 : expected_next;
-            expected_next  <= resync ? late_tag_q + 8'd2 : expected_next + 8'd1;
+            expected_tag   <= resync ? late_recent_tag + 8'd1 : expected_next;
+            expected_next  <= resync ? late_recent_tag + 8'd2 : expected_next + 8'd1;
         end
     end
 
@@ -361,8 +379,13 @@ module analysis_sched #(
     assign stat_busy   = busy || (|pending);
 
     // Time-out
+    // A late event reaches late_seen three cycles after its judgement, and settle counts those
+    // three cycles after E moves, so events judged against the old window are left out.
     logic        timer_running;
     logic [19:0] timer;
+    logic        late_new;
+
+    assign late_new = late_seen && (settle == 2'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n || change_e || !expected_valid) begin
@@ -370,7 +393,7 @@ module analysis_sched #(
             timer         <= '0;
             timer_expired <= 1'b0;
         end else if (!timer_running) begin
-            timer_running <= late_seen || (|commit_good);
+            timer_running <= late_new || (|commit_good);
         end else if (!timer_expired) begin
             timer         <= timer + 20'd1;
             timer_expired <= timer == {cfg_timeout, 4'd0};
@@ -381,7 +404,7 @@ module analysis_sched #(
         if (!rst_n || change_e) begin
             late_valid <= 1'b0;
             late_tag_q <= '0;
-        end else if (late_seen) begin
+        end else if (late_new) begin
             late_valid <= 1'b1;
             late_tag_q <= late_tag;
         end

@@ -48,7 +48,9 @@ module stream_router #(
     output logic [NUM_STREAMS-1:0]   ev_overrun,
     output logic [NUM_STREAMS-1:0]   ev_late,
     output logic                     late_seen,
-    output logic [7:0]               late_tag
+    output logic [7:0]               late_tag,
+    output logic                     late_pending,
+    output logic [7:0]               late_pending_tag
 );
 
     localparam int LANES = 4;
@@ -457,6 +459,7 @@ module stream_router #(
 
     logic [LANES-1:0] full_block;
     logic [LANES-1:0] admit;
+    logic [LANES-1:0] frame_drop_next;
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -484,20 +487,29 @@ module stream_router #(
 
             token_push[lane] = entry_end_q[lane] && entry_end_active_q[lane] && !frame_drop[lane] && !rejected;
             token_lost[lane] = token_push[lane] && (token_valid[lane] == 2'b11);
+
+            frame_drop_next[lane] = !entry_end_q[lane]
+                                 && (frame_drop[lane] || reject_late[lane] || reject_overrun[lane] || spill_drop[lane]);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
             if (!rst_n || entry_end_q[lane]) begin
-                frame_drop[lane]  <= 1'b0;
                 frame_count[lane] <= '0;
                 frame_max[lane]   <= '0;
             end else begin
-                frame_drop[lane]  <= frame_drop[lane] || reject_late[lane] || reject_overrun[lane] || spill_drop[lane];
                 frame_count[lane] <= count_next[lane];
                 frame_max[lane]   <= max_next[lane];
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            frame_drop <= '0;
+        end else begin
+            frame_drop <= frame_drop_next;
         end
     end
 
@@ -1009,13 +1021,17 @@ module stream_router #(
     end
 
     // Events
+    // A commit's late event takes one more register than its commit, so that every late event
+    // reaches late_seen exactly three cycles after it was judged against the window.
     logic [7:0] commit_tag_delayed;
+    logic [7:0] commit_tag_late;
+    logic       commit_late_q;
     logic       any_late;
     logic [7:0] first_late_tag;
 
     always_comb begin
         any_late       = 1'b0;
-        first_late_tag = commit_tag_delayed;
+        first_late_tag = commit_tag_late;
         for (int lane = LANES - 1; lane >= 0; lane--) begin
             if (reject_late[lane]) begin
                 any_late       = 1'b1;
@@ -1027,12 +1043,16 @@ module stream_router #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             commit_tag_delayed <= '0;
+            commit_tag_late    <= '0;
+            commit_late_q      <= 1'b0;
             ev_late            <= '0;
             ev_overrun         <= '0;
             late_seen          <= 1'b0;
             late_tag           <= '0;
         end else begin
             commit_tag_delayed <= commit_tag;
+            commit_tag_late    <= commit_tag_delayed;
+            commit_late_q      <= |commit_late;
             for (int s = 0; s < NUM_STREAMS; s++) begin
                 logic late_hit;
                 logic overrun_hit;
@@ -1046,8 +1066,50 @@ module stream_router #(
                 ev_late[s]    <= late_hit;
                 ev_overrun[s] <= overrun_hit;
             end
-            late_seen <= any_late || (|commit_late);
+            late_seen <= any_late || commit_late_q;
             late_tag  <= first_late_tag;
+        end
+    end
+
+    // Late events on their way to late_seen
+    // The scheduler's time-out decision takes the most recent of these, so that a section
+    // dropped as late in the cycles before E moves is part of the move. A subcarrier judged
+    // in this cycle is counted two cycles later unless its frame is dropped by then, which
+    // it is when its lane holds an earlier late, overrun or accepted entry of the same frame.
+    // An accepted entry of the same frame cannot meet a late subcarrier while the window
+    // stands still, and a frame ends before the next one on its lane begins.
+    logic commit_late_now;
+
+    always_comb begin
+        commit_late_now = commit_valid && active_all[commit_stream] && expected_valid
+                       && (commit_tag != expected_tag) && (commit_tag != expected_next);
+
+        late_pending     = commit_late_q;
+        late_pending_tag = commit_tag_late;
+        if (any_late) begin
+            late_pending     = 1'b1;
+            late_pending_tag = first_late_tag;
+        end
+        if (|commit_late) begin
+            late_pending     = 1'b1;
+            late_pending_tag = commit_tag_delayed;
+        end
+        for (int lane = LANES - 1; lane >= 0; lane--) begin
+            if (late_q[lane] && !frame_drop_next[lane]) begin
+                late_pending     = 1'b1;
+                late_pending_tag = tag_q[lane];
+            end
+        end
+        if (commit_late_now) begin
+            late_pending     = 1'b1;
+            late_pending_tag = commit_tag;
+        end
+        for (int lane = LANES - 1; lane >= 0; lane--) begin
+            if (late_now[lane] && (end_q[lane]
+                || !(frame_drop_next[lane] || late_q[lane] || overrun_q[lane] || pair_entry[lane]))) begin
+                late_pending     = 1'b1;
+                late_pending_tag = sc_tag[8*lane +: 8];
+            end
         end
     end
 

@@ -32,6 +32,8 @@ module analysis_sched_tb;
     logic [7:0]           commit_tag = '0;
     logic                 late_seen = 1'b0;
     logic [7:0]           late_tag = '0;
+    logic                 late_pending = 1'b0;
+    logic [7:0]           late_pending_tag = '0;
 
     logic [7:0]           expected_tag;
     logic [7:0]           expected_next;
