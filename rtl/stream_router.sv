@@ -459,7 +459,6 @@ module stream_router #(
 
     logic [LANES-1:0] full_block;
     logic [LANES-1:0] admit;
-    logic [LANES-1:0] frame_drop_next;
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -487,29 +486,20 @@ module stream_router #(
 
             token_push[lane] = entry_end_q[lane] && entry_end_active_q[lane] && !frame_drop[lane] && !rejected;
             token_lost[lane] = token_push[lane] && (token_valid[lane] == 2'b11);
-
-            frame_drop_next[lane] = !entry_end_q[lane]
-                                 && (frame_drop[lane] || reject_late[lane] || reject_overrun[lane] || spill_drop[lane]);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
             if (!rst_n || entry_end_q[lane]) begin
+                frame_drop[lane]  <= 1'b0;
                 frame_count[lane] <= '0;
                 frame_max[lane]   <= '0;
             end else begin
+                frame_drop[lane]  <= frame_drop[lane] || reject_late[lane] || reject_overrun[lane] || spill_drop[lane];
                 frame_count[lane] <= count_next[lane];
                 frame_max[lane]   <= max_next[lane];
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            frame_drop <= '0;
-        end else begin
-            frame_drop <= frame_drop_next;
         end
     end
 
@@ -1073,14 +1063,18 @@ module stream_router #(
 
     // Late events on their way to late_seen
     // The scheduler's time-out decision takes the most recent of these, so that a section
-    // dropped as late in the cycles before E moves is part of the move. A subcarrier judged
-    // in this cycle is counted two cycles later unless its frame is dropped by then, which
-    // it is when its lane holds an earlier late, overrun or accepted entry of the same frame.
-    // An accepted entry of the same frame cannot meet a late subcarrier while the window
-    // stands still, and a frame ends before the next one on its lane begins.
-    logic commit_late_now;
+    // dropped as late in the cycles before E moves is part of the move. A late subcarrier
+    // ahead of the queue is counted there unless an earlier late or rejected subcarrier of
+    // its frame comes first. Only those are looked at, because the time-out acts only after
+    // the window has stood still for three cycles, so no accepted subcarrier of the same
+    // frame lies between, and a frame ends on its lane before the next one begins.
+    logic [LANES-1:0] drop_ahead;
+    logic             commit_late_now;
 
     always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            drop_ahead[lane] = !entry_end_q[lane] && (frame_drop[lane] || entry_late_q[lane] || entry_overrun_q[lane]);
+        end
         commit_late_now = commit_valid && active_all[commit_stream] && expected_valid
                        && (commit_tag != expected_tag) && (commit_tag != expected_next);
 
@@ -1095,7 +1089,7 @@ module stream_router #(
             late_pending_tag = commit_tag_delayed;
         end
         for (int lane = LANES - 1; lane >= 0; lane--) begin
-            if (late_q[lane] && !frame_drop_next[lane]) begin
+            if (late_q[lane] && !drop_ahead[lane]) begin
                 late_pending     = 1'b1;
                 late_pending_tag = tag_q[lane];
             end
@@ -1105,8 +1099,7 @@ module stream_router #(
             late_pending_tag = commit_tag;
         end
         for (int lane = LANES - 1; lane >= 0; lane--) begin
-            if (late_now[lane] && (end_q[lane]
-                || !(frame_drop_next[lane] || late_q[lane] || overrun_q[lane] || pair_entry[lane]))) begin
+            if (late_now[lane] && (end_q[lane] || !(drop_ahead[lane] || late_q[lane] || overrun_q[lane]))) begin
                 late_pending     = 1'b1;
                 late_pending_tag = sc_tag[8*lane +: 8];
             end
