@@ -134,7 +134,7 @@
       "+test=reset_core,reset_trace,reset_ports,short_frames,frame_ends_in_tag",
       "+test=skew",
       "+test=lane_stop",
-      "+test=restart,disable_in_slot,reenable_in_slot",
+      "+test=restart,disable_in_slot,reenable_in_slot,late_before_timeout",
       "+test=bad_fcs,errored_first_record",
       "+test=commands",
       "+test=buffer_full",

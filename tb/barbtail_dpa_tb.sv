@@ -101,6 +101,7 @@ module barbtail_dpa_tb;
   `include "tb/bench_review.svh"
   `include "tb/bench_analysis_faults.svh"
   `include "tb/bench_port_faults.svh"
+  `include "tb/bench_resync.svh"
 
   // Test selection
   // +test may name several tests separated by commas, which then run one after another in this order.
@@ -170,6 +171,7 @@ module barbtail_dpa_tb;
       "reset_ports":            test_reset_ports();
       "short_frames":           test_short_frames();
       "frame_ends_in_tag":      test_frame_ends_in_tag();
+      "late_before_timeout":    test_late_before_timeout();
       default:                  check(1'b0, $sformatf("unknown test name %s", name));
     endcase
     $display("bench: test %s %s, %0d failed checks", name, failure_count == failures_before ? "passed" : "FAILED",
