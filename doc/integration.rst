@@ -12,9 +12,11 @@ the outline is pinned at a die of 316.925 x 213.960 um (67,809 um2) with a
 core of 308.83 x 205.74 um. The interface specification says what the ports
 do, and the plan says how the block works inside.
 
-These notes describe the current design, the RTL of commit 7d2d12d laid
-out as run m3i (runs/m3i.rst) and taken through the ECO stage of commit
-9f59369 as run m3i-eco (runs/m3i_eco.rst). Figures name the run that
+These notes describe the last finished layout, the RTL of commit 7d2d12d
+laid out as run m3i (runs/m3i.rst) and taken through the ECO stage of commit
+9f59369 as run m3i-eco (runs/m3i_eco.rst). The RTL has since been mended in
+the scheduler's time-out (commit 14ec25f), and that RTL has no finished
+layout yet, so the views of run m3i-eco hold the fault. Figures name the run that
 produced them. Most come from run m3i-eco's database, read by the sign-off
 command, by ``make checks CHECK_VARIANT=eco`` and by ``make handoff`` on
 commit 10966bb. Its ECO swapped six cells between threshold-voltage flavours,
@@ -642,8 +644,8 @@ included, has a flop of its own.
 Known limitations
 =================
 
-The current design is signed off. ``signoff run --release`` on run
-m3i-eco's database gave SIGNOFF PASS. Setup and hold pass in both modes at
+The layout of run m3i-eco is signed off, and the RTL mended since is not.
+``signoff run --release`` on run m3i-eco's database gave SIGNOFF PASS. Setup and hold pass in both modes at
 SS, TT and FF, no pin is over a slew, capacitance or fanout limit, and the
 router check, the DRC deck, LVS and the static IR drop pass. The following
 limits remain.

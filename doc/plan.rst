@@ -428,6 +428,12 @@ When the timer expires before every enabled stream holds E:
   otherwise. Every half whose tag lies outside the new window {E, E+1} is
   then released.
 
+A section counts from the cycle in which the router judges it against the
+window {E, E+1}. One judged late up to the cycle in which the expiry is acted
+on is part of L, although its late event reaches the scheduler three cycles
+later. One judged before E last moved is counted in ``STREAM_LATE`` but
+neither starts the timer nor becomes L.
+
 A time-out that expires while the symbol before E is being analysed acts
 when its last slot ends.
 

@@ -224,3 +224,96 @@ Known limits of this test:
 - The reference model's frame parser is not used, so the lane and stream
   counters are judged from the specification directly. ``STREAM_OVERRUNS``
   is read only at the end, and the spill memory is not observed.
+
+A late section just before a time-out
+-------------------------------------
+
+A seventh fault was shown on the RTL of commit 7d2d12d. At a time-out without
+a slot, E moves to L+1, where L is the tag of the most recent late section.
+The router judges a subcarrier against the window {E, E+1} at its input, and
+the late flag then passes ``late_q``, ``entry_late_q`` and the ``late_seen``
+register before the scheduler's ``late_tag_q`` takes it. A change of E
+cleared that register first, so a section judged late in the last three
+cycles before the decision was left out of L (two cycles for a late commit).
+E then moved to the tag of the section just dropped, a symbol that never
+completes, and the same late events arrived after the change, started the
+timer again and became L of the next time-out.
+
+Commit 7535812 gives the scheduler the late events still on their way
+(``late_pending``), so that the decision takes the most recent late event
+judged up to its own cycle. A commit's late event takes one more register, so
+that every late event reaches ``late_seen`` exactly three cycles after its
+judgement, and the scheduler ignores ``late_seen`` in the three cycles after
+E moves. Commit 14ec25f judges whether a late subcarrier ahead of the queue
+will be counted from registers alone, since the first version's path through
+the spill bank's search reached ``expected_tag`` with 4.8 ps of slack after
+global placement (48.1 ps with the registers alone).
+
+The test ``late_before_timeout`` was written from the specification by a
+different author than the mend. It has three parts, all with 12 streams
+enabled:
+
+===========  ===============================================  =============================================
+Part         Input                                            Required
+===========  ===============================================  =============================================
+Sweep        ``TIMEOUT`` 64, stream 3 on lane 3: frame A      STREAM_MISSED 1 on every stream, and either
+             (tag Y) defines E, B (Y+5) is late and starts    ``STREAM_LATE[3]`` 2 with E = Y+7 or 1 with
+             the timer, C (Y+6) arrives 1,024 + d cycles      E = Y+6, both outcomes seen over the sweep
+             after B, for d from -50 to 20
+Restart      ``TIMEOUT`` 1,115, sections of every stream      E = 189 or 190 after the expiry, no record
+             spread over 4,345 ns of each 8,920 ns symbol:    before E and every symbol from E on whole,
+             209 whole, one silent symbol, then 187 to 191,   ``STREAM_LATE`` 11 per late symbol,
+             the first section of 189 placed 3 cycles after   ``STREAM_MISSED`` 1, no overrun
+             the expiry
+Pause        as restart, with 77 whole and then 92 to 96      E = 94 or 95, as above
+===========  ===============================================  =============================================
+
+The section of the placed symbol is timed from the lane edge that took the
+first late section, so the time-out decision falls on it. On the RTL of
+7d2d12d offsets of 1 to 5 cycles past the expiry lost its late judgement,
+and the test takes 3. Each real-time case starts on the 64 ns grid on which
+the lane and core clocks of the bench repeat, because the window moves with
+their phase.
+
+With the patch ``late_before_timeout.patch`` (the RTL of 7d2d12d) the test
+fails in all three parts::
+
+    late_before_timeout on test late_before_timeout: BENCH FAIL 15 of 773 checks failed in test late_before_timeout, first late_before_timeout at 74.205 us: sweep d = 1, tags 230 235 236: STREAM_LATE[3] 2 with E = 236 (2 with E = 237, or 1 with E = 236), STREAM_MISSED 1 on 12 of 12 streams
+    [176626000] ERROR restart: E = 189 after the time-out, symbol 189 has a record from 11 of 12 streams
+    [176626000] ERROR restart: E = 189 after the time-out, symbol 191 has a record from 0 of 12 streams
+    [176700000] ERROR restart, E = 189 after the time-out: STREAM_MISSED reads 1 on all 12 streams, differing: [0] 2
+    [251250000] ERROR pause: E = 94 after the time-out, symbol 94 has a record from 11 of 12 streams
+
+On the mended RTL the test passes. E moved to 190 after the restart's expiry
+and to 95 after the pause's, with every later symbol whole. The unit
+testbenches of ``analysis_sched``, ``analysis_front`` and ``stream_router``
+and the other bench runs pass. In the sign-off command's bench run
+(``--only lock,design,bench`` at the mended RTL, beside the flow's detailed
+routing) the twelve runs took 136 s together. The group
+``restart,disable_in_slot,reenable_in_slot,late_before_timeout`` simulated
+299 us in 54.8 s, of which the new test takes about 227 us, so it is now the
+longest run by three times.
+
+A probe run of the bench (not kept) compared, for every late subcarrier, the
+prediction of the router's ``late_pending`` with the queue's verdict two
+cycles later. Over the twelve runs of the bench with this test, 18,757 late
+subcarriers were judged and the prediction agreed with the queue for every
+one of them, both ahead of the queue and one stage on. Of the 78 time-outs
+without a slot, 4 took their L from a late event still on its way, all in the run
+that holds ``late_before_timeout``.
+
+Known limits of this test:
+
+- The build has 12 streams, so the 16-stream runs of the fault report could
+  not be run.
+- Only the placed offset of 3 cycles is tried in the real-time cases, and
+  the sweep's window of failing offsets moves with the clock phase (d = 1 to
+  5 alone, and 1, 3 and 4 inside its group, on the RTL of 7d2d12d).
+- One warm-up symbol and one silent symbol stand in for the longer runs of
+  the fault report, since the timer does not run while every lane is silent.
+- The test aims no late commit at the last cycles before a time-out, so the
+  commit half of the mend is not shown at the ports.
+- The prediction for a late subcarrier ahead of the queue rests on two
+  properties that the probe saw hold but that no check covers: the time-out
+  acts only after E has stood still for three cycles, and a lane's frame end
+  comes before the next frame's first subcarrier.

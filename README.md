@@ -18,26 +18,35 @@ the macro columns stand at the west and east edges.
 
 ## Status
 
-**The current design (commit 10966bb, run m3i-eco) is signed off.** Run m3i
-(runs/m3i.rst) took the RTL of commit 7d2d12d from synthesis through detailed
-routing, and run m3i-eco (runs/m3i_eco.rst) took its routed database through
-the ECO stage of commit 9f59369. That stage swaps cells between
-threshold-voltage flavours, gives a stronger driver to each net still near
-the slew limit and routes only those nets again. `signoff run --release` on
-the result gave **SIGNOFF PASS**: 29 classes passed, and frozen,
-antenna, rebuilt, levels and faults had nothing to judge. The pending list is
-empty. Every own check of `make checks CHECK_VARIANT=eco` passes, and
-`make handoff` wrote the hand-off views from the same database with every
-read-back passing (`make handoff-bad` then showed each read-back failing on
-its spoiled copy). No release has been cut from it yet. Release 1.0 (commit
-c0f298d) is the last release and is not signed off.
+**The current RTL (commit 14ec25f) is laid out (run m3j) but not signed
+off.** Commits 7535812 and 14ec25f mend a fault of the time-out's
+resynchronisation: a section judged late in the last three cycles before a
+time-out without a slot was left out of the tag that E moves past, so E could
+move to a symbol whose section had just been dropped (runs/fault_mends.rst,
+section A late section just before a time-out). Run m3j took that RTL
+from synthesis through the flow and ECO stage of run m3i-eco, unchanged,
+with `make flow-eco-final` at commit 14ec25f, the first run of the ECO stage
+end to end (runs/m3j.rst). It routed clean, and after the ECO the flow's own
+extraction reads +7.1 ps of setup at SS, +2.2 ps of hold at FF and no slew
+pin over the limit. The sign-off command's run on its database had not
+finished when this README was written, so the pending list is empty but
+nothing of run m3j is signed off.
 
-The ECO database was made outside make from run m3i's swapped database with the
-committed scripts, in two sessions and then the flow's final report
-(runs/m3i_eco.rst). `make flow-eco` runs the same sessions in one go, which
-has not been run end to end. The committed swap and sizing sessions, run
-again on run m3i's base database, gave the same swaps, resizes and router
-report.
+The last finished layout is run m3i-eco (runs/m3i_eco.rst): the RTL of
+commit 7d2d12d from synthesis (run m3i, runs/m3i.rst) and the ECO stage of
+commit 9f59369, which swaps cells between threshold-voltage flavours, gives a
+stronger driver to each net still near the slew limit and routes only those
+nets again. `signoff run --release` on it at commit 10966bb gave **SIGNOFF
+PASS** with 29 classes passed and an empty pending list, and every own check
+of `make checks CHECK_VARIANT=eco` and every read-back of `make handoff`
+passed. That database holds the fault above. The figures below are those of
+run m3i-eco. No release has been cut from it. Release 1.0 (commit c0f298d)
+is the last release and is not signed off.
+
+The ECO database of run m3i-eco was made outside make from run m3i's swapped
+database with the committed scripts, in two sessions and then the flow's
+final report (runs/m3i_eco.rst). `make flow-eco` runs the same sessions in
+one go. Run m3j is its first run end to end.
 
 RTL freeze holds with the RTL of commit 473db51. A later RTL change needs a
 reason from a report, a review or a failing test, and each fault mended
@@ -47,9 +56,9 @@ and no script or patch of an earlier ECO or metal change is kept outside the
 build.
 
 Continuous integration (`.ci/run` on a clean clone with an empty HOME) of
-commit 10966bb passed with 6 passed and 0 failed in 2,067 s, at low priority
-beside the sign-off run. Later commits change only documents and run
-records.
+commit 4740b41 passed with 6 passed and 0 failed in 3,655 s, at low priority
+beside run m3j's detailed routing and ECO stage (2,067 s at commit 10966bb
+before the new test). Later commits change only documents and run records.
 
 Known weaknesses:
 
@@ -60,8 +69,15 @@ Known weaknesses:
   left 16 violations between new and old wires, and a round over those 13
   nets cleared them. Its memory peaks at about 47.5 GB, as does detailed
   routing, on a 47 GB machine with swap.
-- The bench runs took 68 s together in the sign-off run, against the 40 s
-  that the sign-off command asks for (a note, not a failure).
+- The bench runs took 136 s together in the sign-off command's run at
+  commit 14ec25f, on a machine loaded by detailed routing, against the 40 s
+  that the command asks for (a note, not a failure). The run that holds
+  `late_before_timeout` takes 55 s of it.
+- The mend of commit 14ec25f predicts whether a late subcarrier ahead of
+  the router's queue will be counted from registers alone. That rests on two
+  properties that a probe of the bench saw hold but that no check covers
+  (runs/fault_mends.rst), and the test aims no late commit at the last cycles
+  before a time-out.
 - The fault tests have the limits listed in runs/fault_mends.rst. For
   example, the build has 12 streams, so no test reaches stream 14, and
   `frame_ends_in_tag` uses one lane and one stream.
@@ -75,8 +91,9 @@ Known weaknesses:
 ## Targets against results
 
 Figures are those of run m3i-eco at commit 10966bb (the sign-off command's
-run and `make checks CHECK_VARIANT=eco`, both on the ECO database) unless a
-row names another run.
+run and `make checks CHECK_VARIANT=eco`, both on the ECO database), whose RTL
+is that of commit 7d2d12d, before the mend of the time-out, unless a row
+names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
