@@ -91,10 +91,29 @@ GDS took 3 h 49 min.
 The routed block after the ECO, cells coloured by unit
 (``scripts/layout_picture.py``).
 
-Not done
---------
+Sign-off and own checks
+-----------------------
 
-``signoff run --record`` on the ECO database started at commit 4740b41
-(no flow input changed since 14ec25f) and had not finished when this record
-was written, nor had ``make -k checks CHECK_VARIANT=eco``. ``make handoff``
-was not run.
+``signoff run --record`` on the ECO database started at commit 4740b41,
+which changes no flow input after 14ec25f, with an empty pending list. When
+this record was written these classes had passed: lock, size, placement,
+structure, design, grid, equiv, crossings, bench, lvs, coverage, parasitics,
+electrical, slack and corners. The worst slacks in its timing reports:
+
+=========  ===========  ===========  =========  =========
+Mode       setup SS     setup FF     hold SS    hold FF
+=========  ===========  ===========  =========  =========
+func       +7.1 ps      +238.3 ps    +17.7 ps   +2.2 ps
+shift      +491.7 ps    +611.2 ps    +17.7 ps   +2.2 ps
+=========  ===========  ===========  =========  =========
+
+The worst slew at SS is 318.3 ps against 320 ps (``_136288_/A``). DRC, IR
+drop, power, routing, mutants, the gate-level simulation and the record had
+not ended, so run m3j is not signed off.
+
+``make -k checks CHECK_VARIANT=eco`` passed every check: core clock 332.5 ps
+of insertion and 64.3 ps of skew at SS (254.7 ps and 54.4 ps at FF), trace
+clock 301.7 ps, Gray buses at most 176.0 ps with 74.7 ps of spread at SS,
+port to core register 10.35 ns of 11.12 ns, 8.1% SLVT cells, and the shift
+simulation through all 16 chains (2,342 cycles). ``make handoff`` had not
+finished.

@@ -27,4 +27,4 @@ m3g,395786f (the four fault mends of 2c59d5c to 1a0a897; scan stitching through 
 m3h,1f79eec (the re-enable mend; flow of m3g unchanged); make signoff CORES=8 FLOW_CORES=10 in a fresh clone from synthesis through the ECO; sign-off at c15c913 (test and empty pending list; no flow input changed) with signoff run -j 12,GDS (detailed route clean after 6 iterations; 1 h 18 min; peak 47.8 GB with swap); ECO 21 swaps; full sign-off SIGNOFF PASS with 29 classes passed; every own check passes (core clock insertion 346.4 ps),+8.4 ps (func SS; sign-off),0,+2.2 ps (FF; func and shift; sign-off),0 (global route; 1621901 um),0 router violations; DRC passes,154428 cells final (144353 synthesized)
 m3i,7d2d12d (the frame-tag mend; flow of m3h unchanged); make flow-eco-final CORES=8 FLOW_CORES=10 in a fresh clone from synthesis; sign-off at 353b0f3 (test and docs; no flow input changed) with signoff run --release -j 12,GDS (detailed route clean after 7 iterations; 1 h 18 min; peak 48.9 GB with swap); ECO 6 swaps; full sign-off SIGNOFF FAIL with 28 classes passed (electrical: slew 326.6 ps on 2 pins at SS); own checks pass but core clock insertion at SS (359.2 ps; skew 62.5 ps),+20.2 ps (func SS; sign-off),0,+2.25 ps (FF; func and shift; sign-off),0 (global route; 1649218 um),0 router violations; DRC passes,154403 cells final (144355 synthesized)
 m3i-eco,9f59369 (ECO driver sizing and routing rounds on the routed database of m3i; sessions run by hand on a copy of the swapped database then the flow final report); sign-off at 10966bb (empty pending list; check-clocks of b28ecc8) with signoff run --release -j 10,GDS (ECO: 6 swaps; 3 drivers resized; 16 nets routed again in one sizing session and one round; 0 router violations); full sign-off SIGNOFF PASS with 29 classes passed; every own check passes (core clock insertion 342.2 ps after the port driving cell),+20.2 ps (func SS; sign-off),0,+2.25 ps (FF; func and shift; sign-off),0 (global route of m3i),0 router violations; DRC passes,154403 cells final (144355 synthesized)
-m3j,14ec25f (the time-out mend; flow and ECO stage of m3i-eco unchanged); make flow-eco-final CORES=8 FLOW_CORES=10 in a fresh clone from synthesis on a new machine,GDS (detailed route clean after 7 iterations; 1 h 26 min; peak 47.3 GB with swap); ECO 35 swaps; 0 drivers resized; 0 nets routed again; sign-off run not finished,+7.1 ps (func SS; flow extraction after the ECO),0,+2.2 ps (FF; func; flow extraction),0 (global route),0 router violations,144518 cells synthesized
+m3j,14ec25f (the time-out mend; flow and ECO stage of m3i-eco unchanged); make flow-eco-final CORES=8 FLOW_CORES=10 in a fresh clone from synthesis on a new machine,GDS (detailed route clean after 7 iterations; 1 h 26 min; peak 47.3 GB with swap); ECO 35 swaps; 0 drivers resized; 0 nets routed again; sign-off run not finished (15 classes passed; slack and corners among them); every own check passes,+7.1 ps (func SS; sign-off),0,+2.2 ps (FF; func and shift; sign-off),0 (global route),0 router violations,144518 cells synthesized

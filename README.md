@@ -28,9 +28,19 @@ from synthesis through the flow and ECO stage of run m3i-eco, unchanged,
 with `make flow-eco-final` at commit 14ec25f, the first run of the ECO stage
 end to end (runs/m3j.rst). It routed clean, and after the ECO the flow's own
 extraction reads +7.1 ps of setup at SS, +2.2 ps of hold at FF and no slew
-pin over the limit. The sign-off command's run on its database had not
-finished when this README was written, so the pending list is empty but
-nothing of run m3j is signed off.
+pin over the limit. The sign-off command's run on its database
+(`signoff run --record`, with an empty pending list) had not finished when
+this README was written, so nothing of run m3j is signed off. The classes
+that had ended all passed: lock, size, placement, structure, design, grid,
+equiv, crossings, bench, lvs, coverage, parasitics, electrical, slack and
+corners. Its timing reports give +7.1 ps of setup at SS and +2.2 ps of hold
+at FF in both modes, and a worst slew at SS of 318.3 ps against 320 ps.
+DRC, IR drop, power, routing, mutants, the gate-level simulation and the
+record had not ended. Every own check of `make -k checks CHECK_VARIANT=eco`
+passed on the same database (core clock 332.5 ps of insertion and 64.3 ps of
+skew at SS, Gray buses at most 176.0 ps and 74.7 ps of spread at SS, port to
+core register 10.35 ns, shift simulation through all 16 chains), and `make
+handoff` was still writing the views.
 
 The last finished layout is run m3i-eco (runs/m3i_eco.rst): the RTL of
 commit 7d2d12d from synthesis (run m3i, runs/m3i.rst) and the ECO stage of
