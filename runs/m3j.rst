@@ -98,7 +98,8 @@ Sign-off and own checks
 which changes no flow input after 14ec25f, with an empty pending list. When
 this record was written these classes had passed: lock, size, placement,
 structure, design, grid, equiv, crossings, bench, lvs, coverage, parasitics,
-electrical, slack and corners. The worst slacks in its timing reports:
+electrical, slack, corners, macros and rtl. The worst slacks in its timing
+reports:
 
 =========  ===========  ===========  =========  =========
 Mode       setup SS     setup FF     hold SS    hold FF
@@ -108,8 +109,8 @@ shift      +491.7 ps    +611.2 ps    +17.7 ps   +2.2 ps
 =========  ===========  ===========  =========  =========
 
 The worst slew at SS is 318.3 ps against 320 ps (``_136288_/A``). DRC, IR
-drop, power, routing, mutants, the gate-level simulation and the record had
-not ended, so run m3j is not signed off.
+drop, power, routing, mutants, the gate-level simulation, the constraint
+checks and the record had not ended, so run m3j is not signed off.
 
 ``make -k checks CHECK_VARIANT=eco`` passed every check: core clock 332.5 ps
 of insertion and 64.3 ps of skew at SS (254.7 ps and 54.4 ps at FF), trace

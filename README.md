@@ -32,11 +32,11 @@ pin over the limit. The sign-off command's run on its database
 (`signoff run --record`, with an empty pending list) had not finished when
 this README was written, so nothing of run m3j is signed off. The classes
 that had ended all passed: lock, size, placement, structure, design, grid,
-equiv, crossings, bench, lvs, coverage, parasitics, electrical, slack and
-corners. Its timing reports give +7.1 ps of setup at SS and +2.2 ps of hold
-at FF in both modes, and a worst slew at SS of 318.3 ps against 320 ps.
-DRC, IR drop, power, routing, mutants, the gate-level simulation and the
-record had not ended. Every own check of `make -k checks CHECK_VARIANT=eco`
+equiv, crossings, bench, lvs, coverage, parasitics, electrical, slack,
+corners, macros and rtl. Its timing reports give +7.1 ps of setup at SS
+and +2.2 ps of hold at FF in both modes, and a worst slew at SS of 318.3 ps
+against 320 ps. DRC, IR drop, power, routing, mutants, the gate-level
+simulation, the constraint checks and the record had not ended. Every own check of `make -k checks CHECK_VARIANT=eco`
 passed on the same database (core clock 332.5 ps of insertion and 64.3 ps of
 skew at SS, Gray buses at most 176.0 ps and 74.7 ps of spread at SS, port to
 core register 10.35 ns, shift simulation through all 16 chains), and `make
